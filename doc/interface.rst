@@ -369,6 +369,10 @@ Requests that meet
      - beats are ignored up to the first start of cell
    * - GEOMETRY written while enabled or busy
      - SLVERR, no effect; it must be written while idle, and enabling then seeds a new template
+   * - a GEOMETRY write with some strobes low
+     - the strobed bytes are merged into the register first, and the merged value is checked
+   * - a GEOMETRY or MEM_DATA write with every strobe low
+     - no field changes, but the write still counts as a write and makes the template invalid
    * - a start of cell and the last beat of a cell
      - one beat cannot be both; a start of cell before beat ``N`` makes the cell malformed
 

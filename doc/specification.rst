@@ -74,7 +74,8 @@ The framing unit accepts a beat in every cycle in which ``s_pix_tvalid`` is high
 a beat that has start of cell (``tuser[0]``) set. A start-of-cell beat always begins a new cell at
 beat 0, and its start-of-row bit is not checked. Every other beat of the cell must have start of row
 (``tuser[1]``) set exactly when it is the first beat of a row and start of cell clear. The cell is
-complete, or well formed, when its ``N``-th beat is accepted. We call that cycle ``L``. The rules for
+complete, or well formed, when its ``N``-th beat is accepted. We call that cycle ``L``. A beat without
+start of cell while no cell is arriving is ignored. The rules for
 malformed cells are given under Special cases.
 
 Beat ``j`` of a cell is written to address ``j`` of the cell's slot in the cell buffer. The slots are
@@ -313,7 +314,8 @@ Pixel results and records
 
 Every well-formed cell, seed cells included, gives exactly ``N`` result beats in consecutive cycles,
 from ``L + 124`` on, in beat order. A result beat carries ``diff`` and the flag of its four pixels, with
-start of cell on beat 0 and start of row on the first beat of every row.
+start of row on the first beat of every row and start of cell as well on beat 0 (``m_pix_tuser`` is 3
+there).
 
 The record of a well-formed cell leaves in cycle ``L + N + 224``. The score unit takes the cells one
 at a time, which is enough because records of well-formed cells are at least 128 cycles apart.
@@ -388,7 +390,8 @@ keeps its slot and projection set for the next cell. It gives a record with the 
 Record order
 ~~~~~~~~~~~~
 
-A record of a malformed cell is queued in the cycle after its faulting beat. In every cycle, a due
+A record of a malformed cell is queued in the cycle after its faulting beat, so with the faulting beat
+in cycle ``F`` it can leave on ``m_rec_*`` in cycle ``F + 2`` at the earliest. In every cycle, a due
 record of a well-formed cell is sent first. Otherwise the oldest queued error record is sent. Error
 records can therefore overtake the records of earlier well-formed cells, and the sequence number tells
 them apart. One beat ends at most one cell, and at most three records of well-formed cells can fall due
