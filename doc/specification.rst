@@ -420,9 +420,11 @@ domain. At power-up both must be asserted together.
 ``rst_n`` resets the ``clk`` domain: configuration to its reset values, the template invalid (memory
 kept), the sequence number and counters to 0, and every pipeline empty. Beats that arrive while it is
 asserted are ignored, and since enable is 0 afterwards, so are those after it until software enables
-the engine. While ``rst_n`` is asserted, as seen through a synchronizer in the ``cfg_clk`` domain, the
-slave accepts nothing, and a transfer that has been accepted but not answered is answered with SLVERR
-(a read with data 0). It is not performed, or if it was, its effect is reset anyway.
+the engine. While ``rst_n`` is asserted the slave accepts nothing: its ready outputs are gated by the
+copy of ``rst_n`` in the ``cfg_clk`` domain, whose assertion is asynchronous. A transfer that has been
+accepted but not answered is answered with SLVERR (a read with data 0). It is not performed, or if it
+was, its effect on the registers is reset anyway. A MEM_DATA write that was performed stays in the
+memory, which does not matter because the template is invalid after the reset.
 
 ``cfg_rst_n`` resets the slave alone. Configuration keeps its values. A transfer not yet answered
 gets no response, because the master is reset with the slave. A write that has been accepted before
@@ -453,8 +455,29 @@ the ``clk`` side is held in reset. The acknowledge toggles are cleared by ``rst_
      - 4 ``cfg_clk`` cycles
      - as above, with both clocks running
 
-The slave accepts a transfer at the earliest 4 ``cfg_clk`` cycles after ``rst_n`` or ``cfg_rst_n``
-rises. A transfer offered earlier simply waits for its ready.
+The slave accepts a transfer at the earliest on the fifth ``cfg_clk`` edge after ``rst_n`` or
+``cfg_rst_n`` rises, which leaves at least four whole cycles whatever the phase of the release. A
+transfer offered earlier simply waits for its ready.
+
+Here is how a write handoff meets each reset. Let ``H`` be the ``cfg_clk`` edge at which the write
+handshake completes. The request toggle flips and the address and data are held at ``H``. The ``clk``
+side performs the write at the next ``clk`` edge (``H`` plus half a ``cfg_clk`` cycle) and flips the
+acknowledge there, and the slave sees equal toggles at ``H + 1`` and presents the response.
+
+- ``rst_n`` before ``H``: the readies are low, the offer waits, and it is taken and performed once after
+  the reset.
+- ``rst_n`` between ``H`` and the ``clk`` edge: the ``clk`` side is in reset and performs nothing, both
+  halves are cleared, and the transfer is answered with SLVERR.
+- ``rst_n`` after the ``clk`` edge: the write was performed and is then reset, and the answer is SLVERR
+  unless OKAY was already presented.
+- ``cfg_rst_n`` before ``H``: nothing is accepted.
+- ``cfg_rst_n`` after ``H``: the request half is untouched, so the ``clk`` side performs the write
+  exactly once, and no response is sent. After the release the slave waits until the toggles are
+  equal before it accepts anything.
+
+A write can never be replayed, because only an accepted transfer flips the request toggle, and never
+half captured, because the held address and data are loaded as one group at one edge and read by the
+``clk`` side only while the toggles differ.
 
 Scan and modes
 --------------

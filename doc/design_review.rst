@@ -1,0 +1,155 @@
+Trancoso-TMU design review
+==========================
+
+The plan was reviewed before any design work by reviewers with no part in it, who worked concrete
+cases through it. A second reading of the plan and the requirements added cases R2-1 to R2-6. Every
+finding below held for the plan, was fixed in the specification, and has a test or a run that covers
+it. Runs are named by their bench plusarg (``+test=NAME``), model checks by their pytest name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - W = 32, H = 32, vertical phase 2.5 to 3 pixels toward the last row: clamped cell rows re-read
+       template row H-1 after the pass has updated it, and at D_w = 16 port A and port B meet on one
+       address in one cycle. No D_w of 16 or less avoids it at W = 32.
+     - serious
+     - Row H-1 of mean and variance is held in an edge register from its first read in the pass. D_w
+       is bounded below by W/4 + 1, so interior rows are never re-read after their update.
+     - ``phase16``, ``phase32`` (vertical phase +R and -R); the macro models fail a same-address read
+       and write
+   * - DR-2
+     - W = 16, horizontal shift +1: two template words take their last feeding beat in one beat, so
+       two writes fall on one port B in one cycle, on every row, for 41 of 97 phase codes at R = 3.
+     - serious
+     - Writes are scheduled by template word, D = 14 cycles after the read of beat w+1, and the last
+       word of a row takes the next row's beat 0. D_w is 14 or 15.
+     - ``phase16``, ``phase32`` (horizontal shifts); ``FIGURE template_write_cycles``
+   * - DR-3
+     - W = 16, horizontal phase -0.5: the first beat of a pass needs two words of one memory in one
+       cycle.
+     - serious
+     - Template and variance words are read in word order and the cell data waits one register, so
+       beat b sees words b-1 to b+1.
+     - ``phase16``, ``phase32`` (negative horizontal phases)
+   * - DR-4
+     - A 32 x 64 cell followed by 16 x 32 cells: the next pass is due while the last runs, and a slot
+       is overwritten before it is read. A change of W at equal N reads the template at wrong words.
+     - serious
+     - GEOMETRY is written only while idle (SLVERR otherwise), and a write makes the template invalid,
+       so the next cell seeds it.
+     - ``geometry``
+   * - DR-5
+     - After a completed write both toggles are 1. Either reset alone clears one half, and the unequal
+       toggles replay or invent a write on release.
+     - serious
+     - The handshake registers are never cleared asynchronously. The request half is untouched by
+       ``cfg_rst_n`` and cleared by ``rst_n`` synchronously while the ``clk`` side is held in reset.
+       A transfer pending at ``rst_n`` is answered with SLVERR. Minimum reset lengths cover the
+       synchronizers and the clear.
+     - ``reset_core``, ``reset_cfg`` (each reset at every cycle of a handoff, at its minimum length)
+   * - DR-6
+     - A MEM_DATA write changes the mean but not the projections, and ``rst_n`` clears the
+       projections but keeps the memory, so later phases use wrong projections.
+     - serious
+     - Any MEM_DATA write and ``rst_n`` make the template invalid. The seed rebuilds the working
+       projections from zero through its own deltas.
+     - ``seed`` (MEM_DATA write then enable), ``reset_core``
+   * - DR-7
+     - Software writes the memory while the engine runs. If the slave waits for idle, the write that
+       clears enable can never be issued and the bus hangs.
+     - serious
+     - A MEM_DATA or GEOMETRY access while not idle completes at once with SLVERR and no effect.
+       STATUS shows idle.
+     - ``axi``
+   * - DR-8
+     - Lanes and update need 0.21 mm2, and a 250 um band under the bank holds 0.19 mm2.
+     - serious
+     - The band is sized from the lanes' area, about 400 um between the macro faces.
+     - placement run, band density and congestion map in runs/
+   * - DR-9
+     - 8,500 scan flops are 0.54 mm2 alone, so 0.60 mm2 of cells cannot hold the rest.
+     - serious
+     - Area is counted from flops and other cells apart, and utilization is measured on the
+       floorplan after scan swap.
+     - trial synthesis area report and the outline derived from it, in runs/
+   * - DR-10
+     - At R = 3 the phase engine and three projection copies, with ties, hold cells and the tree,
+       land 3,000 to 5,000 cells over 34,000.
+     - serious
+     - The snapshot copy is dropped (the phase engine reads the committed copy, which waits for the
+       running phase). Ties, hold cells and the tree are budgeted. PHASE_RANGE is set from a counted
+       synthesis.
+     - trial synthesis cell count per unit, in runs/
+   * - DR-11
+     - The integer and fraction bits of one pixel lie up to 760 um apart in the two macros of a bank.
+     - minor
+     - The window alignment is a two-stage crossbar.
+     - stage slack table from the placed and routed design
+   * - DR-12
+     - A start of cell right after a complete cell: advancing slot and set per start of cell destroys
+       data that the phase and the pass still read.
+     - minor
+     - A slot and a set advance only when a cell completes; a malformed cell's slot and set are
+       reused.
+     - ``framing``
+   * - DR-13
+     - The cell after a seed has no committed template, so its correlations are 0/0.
+     - minor
+     - Its phase is 0 with the unphased bit, and it is compared and folded in at phase 0.
+     - ``seed``
+   * - DR-14
+     - The 512x32 two-port gives read data up to 6.86 ns at the slow corner, and input hold reaches
+       1.4 ns on the address at large slews.
+     - minor
+     - Every macro output is captured at the macro's pins, input slews are kept small and the macro
+       clocks run about 0.4 ns early.
+     - slow and fast corner timing after the clock tree
+   * - R2-1
+     - A variance seeded at 0 never grows: with k = 4 and noise within 5 LSB the update rounds to 0,
+       so every pixel off the mean by 1 LSB is flagged forever.
+     - serious
+     - A seed writes VAR_SEED (reset value 4) into every variance, and the interface document gives
+       guidance for it. With rounding half up and k of 1 or more a non-zero variance never returns to 0.
+     - ``seed`` (VAR_SEED 0 and non-zero); ``test_variance_seeded_at_zero_stays_zero``
+   * - R2-2
+     - An asynchronous clear of one handshake half while the other half runs takes a write that
+       nobody sent, or captures a mixture of old and cleared bits.
+     - serious
+     - As DR-5: the handshake registers are cleared only synchronously and only by ``rst_n``, while
+       the ``clk`` side is held in reset.
+     - ``reset_core``, ``reset_cfg``
+   * - R2-3
+     - The skew between the ``clk`` and ``cfg_clk`` ports is not budgeted, and the chip's Liberty view
+       of the block does not show the paths between the two clocks.
+     - serious
+     - The SDC adds 0.15 ns of port skew to the uncertainty between the two clocks, and the
+       integration notes state it as a limit on the chip's clock tree.
+     - sign-off timing in ``func``, both corners
+   * - R2-4
+     - An error record and a normal record can be due on the record port in one cycle, and a run of
+       early starts makes hundreds of error records.
+     - serious
+     - Normal records go first, error records wait in a queue of four and may overtake earlier cells;
+       the sequence number tells them apart. Four entries are proved enough in the specification.
+     - ``framing`` (a start of cell on every beat); ``test_error_record_overtakes``
+   * - R2-5
+     - With a long gap, the commit rule ("wait until the running phase has ended") lets update k-1
+       commit before phase k, against the template-state table.
+     - serious
+     - Update j commits only after the phase of cell j+1 has ended, however long the gap. Malformed
+       cells are not counted.
+     - ``gaps``; ``test_commit_waits_for_next_phase``
+   * - R2-6
+     - Enable cleared inside a cell leaves the engine waiting for beats that never come, and enable set
+       inside a cell has no defined start.
+     - serious
+     - Clearing enable drops a partial cell at once without a record, and complete cells drain before
+       idle. After enable rises, beats are ignored up to the first start of cell.
+     - ``geometry`` (disable mid-cell, enable mid-stream)

@@ -1,0 +1,346 @@
+Trancoso-TMU verification
+=========================
+
+Trancoso-TMU is verified at its ports by one self-checking testbench, ``tmu_tb``. The bench plays a
+case written by the reference model's case generator, compares every pixel result, every record and
+every AXI4-Lite response with the model's prediction, and measures the two fixed latencies of the
+specification at the pins of the SRAMs. It was written from the Trancoso-TMU specification and the
+Trancoso-TMU interface document alone, without reference to the RTL.
+
+The bench consists of ``tb/tmu_tb.sv`` (module ``tmu_tb``), the package ``tb/tmu_tb_pkg.sv`` and one
+model for each SRAM type under ``tb/models/``. Each run plays one case, named by ``+test=NAME``, and
+the case files are ``tests/cases/NAME.stim`` and ``tests/cases/NAME.expect``. A run passes when its
+last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the cycle and both values, and
+the run stops after ten failures.
+
+Clocks and cycles
+-----------------
+
+``clk`` has the period given by ``+period_ns`` (8.333 ns by default). ``cfg_clk`` is ``clk`` divided by
+2 and rises with every even ``clk`` edge, so both clocks change in the same time step, as they do at the
+ports of the block.
+
+Cycles count ``clk`` rising edges from the start of simulation, and cycle ``c`` is the interval after
+edge ``c``. The bench drives every input a tenth of a period after edge ``c`` and samples every output
+a tenth of a period before edge ``c+1``. An input "in cycle ``c``" is therefore sampled by the design on
+edge ``c+1``, and an output "in cycle ``c``" is the value that the design holds during ``c``. This is the
+convention of the fixed schedule in the specification, where a beat accepted in cycle ``L`` gives its
+first result in cycle ``L+124``.
+
+Case files
+----------
+
+Lines that start with ``#`` are comments. Numbers are decimal, except where a field is marked hex (no
+``0x`` prefix). A line that the bench cannot read fails the run before the first clock edge, and so
+does a missing file.
+
+.. list-table:: Stimulus lines (``NAME.stim``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Meaning
+   * - ``C reset both|core|cfg LEN``
+     - ``rst_n``, ``cfg_rst_n`` or both are low from just after edge ``C`` to just after edge ``C+LEN``.
+       Every case starts with ``0 reset both 16``.
+   * - ``C beat DATA USER``
+     - ``s_pix_tvalid`` is 1 in cycle ``C`` with ``tdata`` = DATA (8 hex digits) and ``tuser`` = USER.
+       In every other cycle the three inputs are 0.
+   * - ``C write ADDR DATA STRB``
+     - an AXI4-Lite write (ADDR 3 hex digits, DATA 8, STRB 1)
+   * - ``C read ADDR``
+     - an AXI4-Lite read
+   * - ``C end``
+     - the last cycle of the case
+
+.. list-table:: Expected lines (``NAME.expect``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Meaning
+   * - ``C pix DATA USER``
+     - ``m_pix_tvalid`` is 1 in cycle ``C`` with ``m_pix_tdata`` = DATA (10 hex digits) and
+       ``m_pix_tuser`` = USER
+   * - ``C rec DATA``
+     - ``m_rec_tvalid`` is 1 in cycle ``C`` with ``m_rec_tdata`` = DATA (16 hex digits)
+   * - ``N axi write RESP``, ``N axi read RESP DATA``
+     - the response to the N-th transfer of the stimulus, counted from 0 in file order
+   * - ``C cell SEQ W H``
+     - the well-formed cell with sequence number SEQ and geometry W x H had its last beat accepted in
+       cycle ``C`` (its ``L``). These lines feed the latency figures.
+
+The bench offers each transfer at the first ``cfg_clk`` rising edge at or after edge ``C``, but never
+before the response to the previous transfer has been taken. A write and a read on the same cycle are
+offered together, which is how the ``axi`` case tests that the write is taken first. ``bready`` and
+``rready`` are always 1. A master that is reset with the slave forgets its transfers, so on
+``cfg_rst_n`` the bench drops every transfer that has not been answered.
+
+``+cases=DIR`` reads the case files from another folder. We use it to run edited copies of a case,
+for example to see that a changed expected line makes the run fail.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Rule
+   * - pixel results and records
+     - From the end of the first reset, ``m_pix_tvalid`` and ``m_rec_tvalid`` are 1 exactly in the cycles
+       of the expected lines, with the expected data and user bits. ``m_pix_tdata`` and ``m_rec_tdata``
+       are 0 in every cycle without their valid.
+   * - AXI4-Lite responses
+     - Each transfer gets exactly its expected response and read data. A response with no outstanding
+       transfer of its kind fails, and so does a transfer without a response by the end of the case.
+   * - AXI4-Lite handshake
+     - ``awready`` equals ``wready`` in every ``cfg_clk`` cycle. A response comes within 8 ``cfg_clk``
+       cycles of its handshake unless a reset came in between.
+   * - acceptance around a reset
+     - No transfer is accepted from the first ``cfg_clk`` edge after ``cfg_rst_n`` asserts, or from the
+       third after ``rst_n`` asserts, up to the fourth ``cfg_clk`` rising edge after the release. The two
+       edges of grace after ``rst_n`` are the latency of the ``cfg_clk`` synchronizer through which the
+       slave sees that reset.
+   * - unknown outputs
+     - ``m_pix_tvalid``, ``m_rec_tvalid``, ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid``
+       are never X or Z after the first reset.
+   * - SRAM pins
+     - A read and a write, or two writes, of one address on the two ports in one cycle fail, because the
+       macro does not resolve them. So does any access with ``BIST_EN`` high, and a ``DLY`` pin that is not
+       tied to 1 or a ``BIST_EN`` pin that is not tied to 0 at any time after the first reset.
+   * - fixed schedule
+     - Every measured compare start is exactly 112 cycles and every template write latency lies within
+       ``W/4+1`` and 16 cycles (see Figures). A template row that has no source row at the cell's phase is
+       not written during its pass.
+
+SRAM models
+-----------
+
+Each model has the kit's module name and every pin of the kit's view, and behaves like the kit's
+functional model: a read presented in cycle ``t`` gives its data on ``DOUT`` from the edge that ends
+``t`` until the next read, a write is masked bit by bit by ``BM``, a write with ``REN`` high also returns
+the written word, and ports A and B are independent. ``BIST_EN`` high selects the ``BIST_*`` inputs and
+the BIST clock.
+
+At every access the model stores, in a log of ``tmu_tb_pkg``, the number of the ``clk`` edge that sampled
+it, its own count of clock edges, the time, the port, the address and whether it wrote. The bench sets
+the edge number just before it raises ``clk``, so a model reads the right number however many gates
+and buffers its clock passes through. Nothing is logged or flagged before the first reset has ended,
+because gate-level runs start from random flop states. Each model registers itself with its instance
+path, and the bench tells the eight SRAMs apart by type and by ``even`` or ``odd`` in the path of a mean
+bank.
+
+Figures
+-------
+
+The bench prints three figures. The latencies are measured at the SRAM pins, so RTL and netlist
+simulation give the same numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - ``cell_interval_cycles``
+     - mean distance between consecutive records of well-formed cells on ``m_rec`` in the ``workload``
+       run, (last - first) / (count - 1)
+     - at most 512
+   * - ``compare_start_cycles``
+     - from each cell's ``L`` to the first cell-buffer read of its pass, printed only when it is the same
+       for every measured cell
+     - exactly 112
+   * - ``template_write_cycles``
+     - the largest ``D_w`` over every template write of every measured cell, in the mean banks and the
+       variance
+     - ``W/4+1`` to 16
+
+A cell is measured when its record has been seen. Its pass is the first run of ``N`` consecutive reads of
+addresses 0 to ``N-1`` in one cell buffer after cycle ``L``, and that run also gives the read cycle of
+every beat.
+
+``D_w`` is computed from the write rule of the specification and the phase in the cell's record. With
+``rx = rnd(phi_x, 4)`` and ``ry = rnd(phi_y, 4)``, template row ``v`` is fed by cell row ``r = v - ry``, and
+word ``w`` of it takes cell pixels ``4w - rx`` to ``4w + 3 - rx`` of that row, clipped to the cell. Its last
+feeding beat is the beat that holds the highest of those pixels. The bench finds the first write of the
+word's address at port B after that beat's read and takes the difference.
+
+For example, at ``phi_x = -20`` we get ``rx = -1``, so word ``w`` takes pixels ``4w + 1`` to ``4w + 4`` and
+its last feeding beat is ``w + 1``. The write is presented 14 cycles after that read. The last word of a
+row takes pixel ``W-1`` from beat ``W/4 - 1`` and is written 15 cycles after it.
+
+A template row without a source row must not be written between 16 cycles after the start of the pass
+and ``N + 14`` cycles after it. That window lies after the last write of the previous pass and before
+the first write of the next one, even for back-to-back cells of 128 beats.
+
+Directed reset checks
+---------------------
+
+The ``reset_core`` and ``reset_cfg`` runs play their case first and then run three directed sequences
+that the bench writes itself. Pixel data, the geometry, UPDATE_SHIFT, THRESHOLD, VAR_SEED, the gaps
+between cells and transfers, and the reset cycle are drawn at random, so every gate-level run, which
+reseeds ``$urandom``, starts from another state.
+
+The directed cells carry random pixels and have no model prediction. For each of them the bench checks
+that its ``N`` result beats come from ``L+124`` on with the right start-of-cell and start-of-row bits,
+that its record comes in cycle ``L+N+224`` with the framing bits clear, the seed and unphased bits of
+its place after an invalidation, a sequence number one above the last, a phase within the search range
+and a defect count within the cell. A seed must give differences of 0, no flags and a record that is
+zero apart from its sequence number and seed bit. The directed cells also feed the latency figures,
+and their random phases reach writes of both latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Sequence
+     - What it does
+   * - reset in traffic
+     - Disable, wait for STATUS.idle, set a random geometry and parameters, enable, and send four cells
+       while ID and CELL_COUNT are read at random intervals. When a transfer has just been accepted, assert
+       the reset for its minimum length (8 ``clk`` cycles, which is 4 ``cfg_clk`` cycles), and offer a read of
+       THRESHOLD in the first ``cfg_clk`` cycle after the release. After ``rst_n`` every register must read its
+       reset value, outputs due from the reset cycle on must not appear, and two more cells at 32 x 64 must
+       give a seed and an unphased record with sequence numbers 0 and 1. After ``cfg_rst_n`` the
+       configuration and every cell in flight must be unaffected.
+   * - handoff sweep
+     - Write THRESHOLD and read it back, then offer a write of a different value and assert the reset 0 to
+       25 ``clk`` cycles after the offer (0 to 12.5 ``cfg_clk`` cycles), for its minimum length. Offer a
+       read of THRESHOLD in the first ``cfg_clk`` cycle after the release. The outcome must follow the
+       table below. After ``cfg_rst_n`` a third value is written and read back, and CONTROL must still read
+       1, so a replayed write or an invented write to offset 0 fails.
+   * - both resets
+     - The first sequence with ``rst_n`` and ``cfg_rst_n`` asserted together, with a THRESHOLD write in
+       flight. Unless it was answered before the resets, the write must get no response, and the
+       register must read its reset value in either case.
+
+.. list-table:: Handoff sweep outcomes
+   :header-rows: 1
+   :widths: 14 42 22 22
+
+   * - Reset
+     - State of the write when the reset asserts
+     - Response
+     - THRESHOLD after the release
+   * - ``rst_n``
+     - answered
+     - OKAY
+     - 0x90
+   * - ``rst_n``
+     - accepted up to the second ``cfg_clk`` edge after the assertion, not answered
+     - SLVERR (OKAY until that edge)
+     - 0x90
+   * - ``rst_n``
+     - not accepted, so still offered
+     - OKAY after the release
+     - the new value
+   * - ``cfg_rst_n``
+     - answered
+     - OKAY
+     - the new value
+   * - ``cfg_rst_n``
+     - accepted, not answered
+     - none
+     - the new value
+   * - ``cfg_rst_n``
+     - not accepted
+     - none
+     - the old value
+
+Runs
+----
+
+The bench has twelve runs, one per case. The design-review findings are those of the Trancoso-TMU
+design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 14 26
+
+   * - Run
+     - Covers
+     - Findings
+     - Specification
+   * - ``workload``
+     - at least 12 cells of 32 x 64 back to back, the throughput figure and the activity for power
+     -
+     - Fixed schedule, Pixel results and records
+   * - ``smallest``
+     - at least 16 cells of 16 x 32 back to back, where the template that sets the phase of cell ``k+2``
+       must hold every write of update ``k``
+     - DR-2
+     - Writes, Template state and seeding
+   * - ``gaps``
+     - random gaps between cells and mixed lengths, commits that wait for the next phase
+     - R2-5
+     - Template state and seeding
+   * - ``phase16``, ``phase32``
+     - phases of +R and -R on each axis at W = 16 and W = 32, half-pixel fractions and negative
+       horizontal phases, clamped rows at the bottom edge
+     - DR-1, DR-2, DR-3
+     - Compare, Update, Writes, Edge register
+   * - ``framing``
+     - row errors, early starts, early starts right after a complete cell, a start of cell on every beat
+     - DR-12, R2-4
+     - Malformed cells, Record order
+   * - ``seed``
+     - seeding, the unphased cell, a MEM_DATA write then enable, VAR_SEED of 0 and non-zero
+     - DR-6, DR-13, R2-1
+     - Template state and seeding
+   * - ``params``
+     - UPDATE_SHIFT 0 to 7 and THRESHOLD changes between cells
+     -
+     - Update, Control
+   * - ``geometry``
+     - GEOMETRY written while enabled, then disabled, changed and enabled again, illegal values, enable
+       cleared and set inside a cell
+     - DR-4, R2-6
+     - Control
+   * - ``axi``
+     - every register, unmapped offsets, writes to read-only registers, strobes, MEM_DATA of all three
+       memories while idle and refused while enabled, a read and a write offered together
+     - DR-7
+     - Configuration bus, and the interface's Registers and Responses
+   * - ``reset_core``
+     - ``rst_n`` in mid-traffic from the case, then the directed sequences for ``rst_n`` and both resets
+     - DR-5, DR-6, R2-2
+     - Resets
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` in mid-traffic from the case, then the directed sequences for ``cfg_rst_n`` and both
+       resets
+     - DR-5, R2-2
+     - Resets
+
+Running the bench
+-----------------
+
+The package must come before the models and the bench on the command line. The models read and write
+``tmu_tb_pkg`` variables and name no module of the bench, so they can also serve as the macro models of
+a gate-level run. Outside sign-off the bench is built with a model of the clock gate cell
+``sg13g2_slgcp_1`` kept in the build folder::
+
+    verilator --binary --timing -j 4 -Wno-fatal --top-module tmu_tb -Mdir build/tb/rtl \
+        rtl/tmu_pkg.sv rtl/<the other modules> tb/tmu_tb_pkg.sv tb/models/*.sv tb/tmu_tb.sv \
+        build/tb/sg13g2_slgcp_1.sv
+    build/tb/rtl/Vtmu_tb +test=workload +period_ns=8.333
+
+On the RTL every run passes, and the twelve runs take about 3 s together. The figures are 512, 112
+and 15, and the measured template writes lie 14 or 15 cycles after their feeding reads. The bench has
+not yet been run on a netlist.
+
+Limits of the bench
+-------------------
+
+- Verilator simulates two states, so the check for unknown outputs can only fail in a four-state
+  simulator. Under Verilator an output that is never reset shows up through random or all-ones starting
+  states instead.
+- The directed cells are checked for timing, flags and sequence numbers, not for their differences or
+  scores, because the model does not see their random pixels.
+- The earliest acceptance after a release is taken as the fourth ``cfg_clk`` rising edge after it. A
+  stricter reading, which counts four whole cycles from the release itself, would refuse that edge too.
+- The mean banks are told apart by ``even`` and ``odd`` in their instance paths, which a netlist must
+  keep.
+- The phase bound on directed records is the search range at R = 3.
