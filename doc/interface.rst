@@ -172,8 +172,8 @@ record, queued in the cycle after its faulting beat.
 
 Result ``i`` of a beat holds the difference ``diff`` of pixel ``i`` as a 9-bit two's complement number in
 bits ``10i+8:10i`` and its defect flag in bit ``10i+9``. ``m_pix_tuser`` carries start of cell on beat 0
-and start of row on the first beat of each row. ``m_pix_tdata`` and ``m_rec_tdata`` are 0 in cycles
-without their valid.
+and start of row on the first beat of each row. ``m_pix_tdata``, ``m_pix_tuser`` and ``m_rec_tdata``
+are 0 in cycles without their valid.
 
 Record
 ~~~~~~

@@ -166,9 +166,10 @@ Template projections (``tmu_template_projection``)
      -
      - the committed read port above
 
-Update ``j`` is committed at the end of the cycle in which both it is done and the phase of cell
-``j+1`` has ended. The committed copy must hold update ``k`` by cycle ``L_k + 256`` at the latest, since
-the phase of cell ``k+2`` may start at ``L_k + 257``.
+Update ``j`` is committed once it is done and the phase of cell ``j+1`` has ended. The committed copy
+loads from the working copy one cycle after that decision, so it holds update ``k`` from cycle
+``L_k + 257`` at the latest. The phase of cell ``k+2`` starts at ``L_k + 257`` at the earliest and first
+reads the committed copy two cycles later.
 
 Pass controller (``tmu_pass_control``)
 --------------------------------------

@@ -1,4 +1,8 @@
 // Integrated clock gate with scan enable
+
+// Units whose gated registers have an asynchronous reset also open the gate while rst_n is low. A
+// flop that starts low on its reset pin sees no reset edge in simulation, so it needs a clock edge
+// during reset to take its reset value.
 module tmu_clock_gate (
   input  logic clk,
   input  logic enable,

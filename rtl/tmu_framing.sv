@@ -90,7 +90,7 @@ module tmu_framing (
 
   tmu_clock_gate u_accept_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(accept || !rst_n),
     .test_enable(test_enable),
     .gated_clk(accept_clk)
   );
@@ -120,7 +120,7 @@ module tmu_framing (
 
   tmu_clock_gate u_complete_gate (
     .clk(clk),
-    .enable(last_beat),
+    .enable(last_beat || !rst_n),
     .test_enable(test_enable),
     .gated_clk(complete_clk)
   );
@@ -159,7 +159,7 @@ module tmu_framing (
 
   tmu_clock_gate u_sequence_gate (
     .clk(clk),
-    .enable(cell_done || error_valid),
+    .enable(cell_done || error_valid || !rst_n),
     .test_enable(test_enable),
     .gated_clk(sequence_clk)
   );
@@ -248,7 +248,7 @@ module tmu_framing (
 
   tmu_clock_gate u_sum_stage_gate (
     .clk(clk),
-    .enable(a_valid),
+    .enable(a_valid || !rst_n),
     .test_enable(test_enable),
     .gated_clk(sum_stage_clk)
   );
@@ -290,7 +290,7 @@ module tmu_framing (
 
   tmu_clock_gate u_row_gate (
     .clk(clk),
-    .enable(b_valid),
+    .enable(b_valid || !rst_n),
     .test_enable(test_enable),
     .gated_clk(row_clk)
   );
@@ -310,7 +310,7 @@ module tmu_framing (
 
     tmu_clock_gate u_sum_gate (
       .clk(clk),
-      .enable(b_valid && b_set == 1'(s)),
+      .enable((b_valid && b_set == 1'(s)) || !rst_n),
       .test_enable(test_enable),
       .gated_clk(sum_clk)
     );
@@ -331,7 +331,7 @@ module tmu_framing (
 
       tmu_clock_gate u_column_gate (
         .clk(clk),
-        .enable(a_valid && a_set == 1'(s) && a_word == 3'(w)),
+        .enable((a_valid && a_set == 1'(s) && a_word == 3'(w)) || !rst_n),
         .test_enable(test_enable),
         .gated_clk(column_clk)
       );
@@ -353,7 +353,7 @@ module tmu_framing (
 
       tmu_clock_gate u_projection_gate (
         .clk(clk),
-        .enable(b_valid && b_set == 1'(s) && b_row == 6'(y)),
+        .enable((b_valid && b_set == 1'(s) && b_row == 6'(y)) || !rst_n),
         .test_enable(test_enable),
         .gated_clk(projection_clk)
       );

@@ -140,7 +140,7 @@ module tmu_pass_control
 
   tmu_clock_gate u_pending_gate (
     .clk(clk),
-    .enable(cell_done),
+    .enable(cell_done || !rst_n),
     .test_enable(test_enable),
     .gated_clk(pending_gated_clk)
   );
@@ -175,7 +175,7 @@ module tmu_pass_control
 
   tmu_clock_gate u_pass_gate (
     .clk(clk),
-    .enable(pass_start),
+    .enable(pass_start || !rst_n),
     .test_enable(test_enable),
     .gated_clk(pass_gated_clk)
   );
@@ -603,14 +603,14 @@ module tmu_pass_control
 
     tmu_clock_gate u_mean_gate (
       .clk(clk),
-      .enable(s02_mean_edge_load && s02_word == 3'(w)),
+      .enable((s02_mean_edge_load && s02_word == 3'(w)) || !rst_n),
       .test_enable(test_enable),
       .gated_clk(mean_gated_clk)
     );
 
     tmu_clock_gate u_variance_gate (
       .clk(clk),
-      .enable(s02_variance_edge_load && s02_word == 3'(w)),
+      .enable((s02_variance_edge_load && s02_word == 3'(w)) || !rst_n),
       .test_enable(test_enable),
       .gated_clk(variance_gated_clk)
     );
@@ -673,7 +673,7 @@ module tmu_pass_control
 
   tmu_clock_gate u_update_row_gate (
     .clk(clk),
-    .enable(s04_pass_start),
+    .enable(s04_pass_start || !rst_n),
     .test_enable(test_enable),
     .gated_clk(s05_update_row1_gated_clk)
   );
@@ -849,7 +849,7 @@ module tmu_pass_control
 
   tmu_clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(s11_valid),
+    .enable(s11_valid || !rst_n),
     .test_enable(test_enable),
     .gated_clk(accumulate_gated_clk)
   );
@@ -889,7 +889,7 @@ module tmu_pass_control
 
   tmu_clock_gate u_tail_gate (
     .clk(clk),
-    .enable(s00_valid && s00_last),
+    .enable((s00_valid && s00_last) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(tail_gated_clk)
   );
@@ -908,7 +908,7 @@ module tmu_pass_control
 
   tmu_clock_gate u_sums_gate (
     .clk(clk),
-    .enable(s12_last),
+    .enable(s12_last || !rst_n),
     .test_enable(test_enable),
     .gated_clk(sums_gated_clk)
   );

@@ -54,7 +54,7 @@ module tmu_phase_axis
 
   tmu_clock_gate u_index_gate (
     .clk(clk),
-    .enable(start || read_active),
+    .enable(start || read_active || !rst_n),
     .test_enable(test_enable),
     .gated_clk(index_clk)
   );
@@ -114,7 +114,7 @@ module tmu_phase_axis
 
   tmu_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(read_active),
+    .enable(read_active || !rst_n),
     .test_enable(test_enable),
     .gated_clk(capture_clk)
   );
@@ -141,7 +141,7 @@ module tmu_phase_axis
 
   tmu_clock_gate u_scale_gate (
     .clk(clk),
-    .enable(capture_active),
+    .enable(capture_active || !rst_n),
     .test_enable(test_enable),
     .gated_clk(scale_clk)
   );
@@ -214,7 +214,7 @@ module tmu_phase_axis
 
   tmu_clock_gate u_level_gate (
     .clk(clk),
-    .enable(scale_active),
+    .enable(scale_active || !rst_n),
     .test_enable(test_enable),
     .gated_clk(level_clk)
   );
@@ -281,14 +281,14 @@ module tmu_phase_axis
 
   tmu_clock_gate u_product_gate (
     .clk(clk),
-    .enable(level_term),
+    .enable(level_term || !rst_n),
     .test_enable(test_enable),
     .gated_clk(product_clk)
   );
 
   tmu_clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(start || product_term),
+    .enable(start || product_term || !rst_n),
     .test_enable(test_enable),
     .gated_clk(accumulate_clk)
   );
@@ -307,7 +307,8 @@ module tmu_phase_axis
       logic [MULTIPLE_BITS-1:0] partial;
       low_next = LOW_CORRECTION;
       for (int digit = 0; digit < LOW_DIGITS; digit++) begin
-        partial = partial_product(digit_negative[digit], digit_single[digit], digit_double[digit], template_term);
+        partial = partial_product(digit_negative[digit], digit_single[digit], digit_double[digit],
+                                  template_term);
         low_next = low_next
                    + (LOW_BITS'({!partial[MULTIPLE_BITS-1], partial[MULTIPLE_BITS-2:0]}) << (2 * digit))
                    + (LOW_BITS'(digit_negative[digit]) << (2 * digit));

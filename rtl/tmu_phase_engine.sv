@@ -66,21 +66,21 @@ module tmu_phase_engine
 
   // Per-cell parameters
   // sigma = clog2(W*H) - 1 is 8, 9 or 10; with w = W/4 and h = H/4 it is 8 up to w*h = 32 and 9 up to 64.
-  logic [3:0] width_words;
-  logic [4:0] height_quads;
-  logic [7:0] area_quads;
+  logic [3:0] quarter_width;
+  logic [4:0] quarter_height;
+  logic [7:0] quarter_area;
   logic [1:0] shift_select;
   logic [3:0] width_scale;
   logic [4:0] height_scale;
   logic       parameter_clk;
 
-  assign width_words = cfg_width[5:2];
-  assign height_quads = cfg_height[6:2];
-  assign area_quads = width_words * height_quads;
+  assign quarter_width = cfg_width[5:2];
+  assign quarter_height = cfg_height[6:2];
+  assign quarter_area = quarter_width * quarter_height;
 
   tmu_clock_gate u_parameter_gate (
     .clk(clk),
-    .enable(cell_done),
+    .enable(cell_done || !rst_n),
     .test_enable(test_enable),
     .gated_clk(parameter_clk)
   );
@@ -93,11 +93,11 @@ module tmu_phase_engine
       height_scale <= '0;
     end else begin
       proj_set <= cell_set;
-      width_scale <= width_words;
-      height_scale <= height_quads;
-      if (area_quads <= 8'd32) begin
+      width_scale <= quarter_width;
+      height_scale <= quarter_height;
+      if (quarter_area <= 8'd32) begin
         shift_select <= 2'd0;
-      end else if (area_quads <= 8'd64) begin
+      end else if (quarter_area <= 8'd64) begin
         shift_select <= 2'd1;
       end else begin
         shift_select <= 2'd2;
@@ -112,7 +112,7 @@ module tmu_phase_engine
 
   tmu_clock_gate u_offset_gate (
     .clk(clk),
-    .enable(running && cycle == 7'(FIRST_READ)),
+    .enable((running && cycle == 7'(FIRST_READ)) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(offset_clk)
   );
@@ -152,7 +152,7 @@ module tmu_phase_engine
 
   tmu_clock_gate u_stream_gate (
     .clk(clk),
-    .enable(stream || (running && cycle == 7'(FIRST_READ - 1))),
+    .enable((stream || (running && cycle == 7'(FIRST_READ - 1))) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(stream_clk)
   );
@@ -234,10 +234,11 @@ module tmu_phase_engine
   );
 
   // Finisher sequence
-  // Steps 0 to 2R select C(s), steps 1 to 2R+1 scan them, step 2R+2 forms the numerator and divisor,
-  // five division steps follow and the last step stores the phase of the axis.
+  // Steps 0 to 2R select C(s), steps 1 to 2R+1 scan them, the next two steps form the divisor and then
+  // the numerator, five division steps follow and the last step stores the phase of the axis.
   localparam int SCAN_LAST = 2 * RANGE + 1;
-  localparam int FRACTION_STEP = SCAN_LAST + 1;
+  localparam int DIVISOR_STEP = SCAN_LAST + 1;
+  localparam int FRACTION_STEP = DIVISOR_STEP + 1;
   localparam int DIVIDE_LAST = FRACTION_STEP + QUOTIENT_BITS;
   localparam int STORE_STEP = DIVIDE_LAST + 1;
 
@@ -310,7 +311,7 @@ module tmu_phase_engine
 
   tmu_clock_gate u_finish_gate (
     .clk(clk),
-    .enable(finishing),
+    .enable(finishing || !rst_n),
     .test_enable(test_enable),
     .gated_clk(finish_clk)
   );
@@ -347,7 +348,7 @@ module tmu_phase_engine
 
   // Parabola fraction
   // f = floor((16*(cp-cm) + den) / (2*den)) with den = rise + fall and cp - cm = rise - fall. We
-  // divide 33*rise + fall by 2*den instead, which gives f + 8 in 0 to 16 with no signed steps.
+  // divide 32*rise + den by 2*den instead, which gives f + 8 in 0 to 16 with no signed steps.
   logic [NUMERATOR_BITS-1:0]     remainder;
   logic [NUMERATOR_BITS-1:0]     divisor;
   logic [QUOTIENT_BITS-1:0]      quotient;
@@ -360,9 +361,10 @@ module tmu_phase_engine
       remainder <= '0;
       divisor <= '0;
       quotient <= '0;
-    end else if (finish_step == 5'(FRACTION_STEP)) begin
-      remainder <= (NUMERATOR_BITS'(rise) << 5) + NUMERATOR_BITS'(rise) + NUMERATOR_BITS'(fall);
+    end else if (finish_step == 5'(DIVISOR_STEP)) begin
       divisor <= (NUMERATOR_BITS'(rise) + NUMERATOR_BITS'(fall)) << 5;
+    end else if (finish_step == 5'(FRACTION_STEP)) begin
+      remainder <= (NUMERATOR_BITS'(rise) << 5) + (divisor >> 5);
       quotient <= '0;
     end else if (finish_step > 5'(FRACTION_STEP) && finish_step <= 5'(DIVIDE_LAST)) begin
       divisor <= divisor >> 1;
@@ -393,7 +395,7 @@ module tmu_phase_engine
 
   tmu_clock_gate u_store_gate (
     .clk(clk),
-    .enable(store),
+    .enable(store || !rst_n),
     .test_enable(test_enable),
     .gated_clk(store_clk)
   );
@@ -414,7 +416,7 @@ module tmu_phase_engine
 
   tmu_clock_gate u_output_gate (
     .clk(clk),
-    .enable(running && cycle == 7'(PHASE_LOAD)),
+    .enable((running && cycle == 7'(PHASE_LOAD)) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(output_clk)
   );

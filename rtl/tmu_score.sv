@@ -203,7 +203,7 @@ module tmu_score
 
   tmu_clock_gate u_compute_gate (
     .clk(clk),
-    .enable(sums_valid || score_running),
+    .enable(sums_valid || score_running || !rst_n),
     .test_enable(test_enable),
     .gated_clk(compute_gated_clk)
   );
@@ -258,7 +258,7 @@ module tmu_score
 
   tmu_clock_gate u_score_gate (
     .clk(clk),
-    .enable(phase_finish),
+    .enable(phase_finish || !rst_n),
     .test_enable(test_enable),
     .gated_clk(score_gated_clk)
   );
@@ -315,7 +315,7 @@ module tmu_score
 
     tmu_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(queue_push && queue_tail == 2'(e)),
+      .enable((queue_push && queue_tail == 2'(e)) || !rst_n),
       .test_enable(test_enable),
       .gated_clk(entry_gated_clk)
     );

@@ -65,7 +65,7 @@ module tmu_template_projection
 
   tmu_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(delta_valid),
+    .enable(delta_valid || !rst_n),
     .test_enable(test_enable),
     .gated_clk(capture_clk)
   );
@@ -143,11 +143,23 @@ module tmu_template_projection
   assign sum_load = template_invalidate ? '0 : sum_next;
 
   // Committed copy clocks
+  // The committed copy loads from the settled working copy one cycle after the commit decision, so a
+  // delta landing in the decision cycle is already in the working copy. Update k is then committed
+  // from L_k+257 on, and the phase engine first reads the copy at L+3 of cell k+2.
+  logic commit_load;
   logic commit_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_load <= 1'b0;
+    end else begin
+      commit_load <= commit && !template_invalidate;
+    end
+  end
 
   tmu_clock_gate u_commit_gate (
     .clk(clk),
-    .enable(commit || template_invalidate),
+    .enable(commit_load || template_invalidate || !rst_n),
     .test_enable(test_enable),
     .gated_clk(commit_clk)
   );
@@ -165,7 +177,7 @@ module tmu_template_projection
 
     tmu_clock_gate u_column_gate (
       .clk(clk),
-      .enable(column_enable),
+      .enable(column_enable || !rst_n),
       .test_enable(test_enable),
       .gated_clk(column_clk)
     );
@@ -182,7 +194,7 @@ module tmu_template_projection
       if (!rst_n) begin
         committed <= '0;
       end else begin
-        committed <= column_enable ? column_load : working;
+        committed <= template_invalidate ? '0 : working;
       end
     end
 
@@ -203,7 +215,7 @@ module tmu_template_projection
 
     tmu_clock_gate u_row_gate (
       .clk(clk),
-      .enable(row_enable),
+      .enable(row_enable || !rst_n),
       .test_enable(test_enable),
       .gated_clk(row_clk)
     );
@@ -220,7 +232,7 @@ module tmu_template_projection
       if (!rst_n) begin
         committed <= '0;
       end else begin
-        committed <= row_enable ? row_load : working;
+        committed <= template_invalidate ? '0 : working;
       end
     end
 
@@ -237,7 +249,7 @@ module tmu_template_projection
 
   tmu_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(sum_enable),
+    .enable(sum_enable || !rst_n),
     .test_enable(test_enable),
     .gated_clk(sum_clk)
   );
@@ -254,7 +266,7 @@ module tmu_template_projection
     if (!rst_n) begin
       committed_sum <= '0;
     end else begin
-      committed_sum <= sum_enable ? sum_load : working_sum;
+      committed_sum <= template_invalidate ? '0 : working_sum;
     end
   end
 
@@ -267,7 +279,8 @@ module tmu_template_projection
   assert property (@(posedge clk) disable iff (!rst_n) updates_now <= 3'd1 && phases_now <= 3'd3);
 
   // Consecutive writes never go to the same template word.
-  assert property (@(posedge clk) disable iff (!rst_n) !(delta_valid && captured && delta_word == captured_word));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(delta_valid && captured && delta_word == captured_word));
 
   // The schedule keeps every delta apart from an invalidation.
   assert property (@(posedge clk) disable iff (!rst_n) !(template_invalidate && (delta_valid || captured)));
