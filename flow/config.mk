@@ -1,0 +1,82 @@
+# Trancoso-TMU on IHP SG13G2, OpenROAD-flow-scripts design configuration
+
+export DESIGN_NAME = trancoso_tmu
+export PLATFORM = ihp-sg13g2
+
+TMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export TMU_ROOT
+export TMU_FLOW = $(TMU_ROOT)/flow
+PDK_ROOT ?= /opt/pdk
+
+# sources
+TMU_RTL ?= $(TMU_ROOT)/rtl/tmu_pkg.sv $(filter-out %/tmu_pkg.sv,$(sort $(wildcard $(TMU_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(TMU_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TMU_ROOT)/constraints/flow.sdc
+export TMU_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# SRAM macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+              RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# corners
+# Synthesis maps against the slow corner, which is the one that signs off setup.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The platform appends sg13g2_slgcp_1 to its list, but tmu_clock_gate instantiates it, so the list
+# is replaced here and the platform's later append is ignored.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+# The outline is committed. The floorplan and clocking note (Core size) derives it from the area
+# after the scan swap, and `make outline` prints the figures again from a fresh floorplan.
+export DIE_AREA = 0 0 2407.20 1614.06
+export CORE_AREA = 10.08 11.34 2397.12 1602.72
+export FLOORPLAN_UTILIZATION = 56
+export FLOORPLAN_LANE_BAND = 588
+export FLOORPLAN_VARIANCE_CHANNEL = 80
+export FLOORPLAN_PIN_HALO = 40
+export FLOORPLAN_SIDE_HALO = 10
+export MAKE_TRACKS = $(TMU_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(TMU_FLOW)/fastroute.tcl
+export IO_CONSTRAINTS = $(TMU_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TMU_FLOW)/floorplan.tcl
+export PDN_TCL = $(TMU_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TMU_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TMU_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(TMU_FLOW)/global_route.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,43 @@
+# Implementation flow targets, run from the project root
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)
+FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  $(if $(TMU_RTL),TMU_RTL="$(TMU_RTL)")
+
+# ORFS tracks files but not settings, so any change to the settings, hooks or constraints starts the
+# variant again from synthesis.
+FLOW_SETTINGS = flow/config.mk constraints/flow.sdc \
+  $(filter-out flow/synth_report.tcl flow/outline.tcl,$(wildcard flow/*.tcl))
+FLOW_STAMP = $(FLOW_RESULTS)/settings.stamp
+
+.PHONY: synth floorplan place cts grt synth-report outline check-floorplan
+
+synth floorplan place cts grt: $(FLOW_STAMP)
+	$(ORFS) $@
+
+$(FLOW_STAMP): $(FLOW_SETTINGS)
+	$(ORFS) clean_all
+	mkdir -p $(dir $@)
+	touch $@
+
+synth-report: synth
+	FLOW_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_REPORT=$(FLOW_REPORTS)/synth_units.txt \
+	  $(FLOW_OPENROAD) $(CURDIR)/flow/synth_report.tcl
+	cat $(FLOW_REPORTS)/synth_units.txt
+
+outline: floorplan
+	FLOW_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	  $(FLOW_OPENROAD) $(CURDIR)/flow/outline.tcl
+
+check-floorplan: place
+	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  CHECK_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl

@@ -1,0 +1,59 @@
+# Pins by edge, each interface on the stretch of its edge that the macros leave open
+
+# ORFS sources hooks inside a procedure, so names shared with the procedures here are global.
+global dbu halo
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo $::env(FLOORPLAN_PIN_HALO)
+
+proc macro_box {wrapper} {
+  set inst [[ord::get_db_block] findInst $wrapper/u_macro]
+  if {$inst eq "NULL" || ![$inst isPlaced]} {
+    utl::error FLW 521 "pins: macro $wrapper/u_macro is not placed"
+  }
+  return [$inst getBBox]
+}
+
+proc port_names {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    utl::error FLW 522 "pins: no port matches $args"
+  }
+  return $names
+}
+
+proc span {edge low high} {
+  global dbu halo
+  set low [expr {double($low) / $dbu + $halo}]
+  set high [expr {double($high) / $dbu - $halo}]
+  if {$high <= $low} {
+    utl::error FLW 523 "pins: no room on the $edge edge"
+  }
+  return [format "%s:%.2f-%.2f" $edge $low $high]
+}
+
+# west: pixels in, between cell buffers 0 and 2
+set west [span left [[macro_box u_cell_buffer_0] yMax] [[macro_box u_cell_buffer_2] yMin]]
+set_io_pin_constraint -region $west -pin_names [port_names s_pix_*]
+
+# east: pixel results beside the lane band, records below the odd bank
+set band [span right [[macro_box u_mean_odd_frac] yMax] [[macro_box u_mean_even_frac] yMin]]
+set below [span right [[macro_box u_variance] yMax] [[macro_box u_mean_odd_frac] yMin]]
+set_io_pin_constraint -region $band -pin_names [port_names m_pix_*]
+set_io_pin_constraint -region $below -pin_names [port_names m_rec_*]
+
+# south: configuration bus, clocks, resets and scan, between cell buffer 1 and the variance
+set south [span bottom [[macro_box u_cell_buffer_1] xMax] [[macro_box u_variance] xMin]]
+set_io_pin_constraint -region $south \
+  -pin_names [port_names s_cfg_* clk cfg_clk rst_n cfg_rst_n scan_* test_mode]
+
+utl::info FLW 524 "pins: west $west, east $band and $below, south $south"
