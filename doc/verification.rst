@@ -42,7 +42,8 @@ does a missing file.
      - Meaning
    * - ``C reset both|core|cfg LEN``
      - ``rst_n``, ``cfg_rst_n`` or both are low from just after edge ``C`` to just after edge ``C+LEN``.
-       Every case starts with ``0 reset both 16``.
+       Every case starts with ``0 reset both 16``, and the bench already pulls both resets low a
+       tenth of a period after time 0, so that the first edge never acts on a random start state.
    * - ``C beat DATA USER``
      - ``s_pix_tvalid`` is 1 in cycle ``C`` with ``tdata`` = DATA (8 hex digits) and ``tuser`` = USER.
        In every other cycle the three inputs are 0.
@@ -90,8 +91,8 @@ Checks
      - Rule
    * - pixel results and records
      - From the end of the first reset, ``m_pix_tvalid`` and ``m_rec_tvalid`` are 1 exactly in the cycles
-       of the expected lines, with the expected data and user bits. ``m_pix_tdata`` and ``m_rec_tdata``
-       are 0 in every cycle without their valid.
+       of the expected lines, with the expected data and user bits. ``m_pix_tdata``, ``m_pix_tuser`` and
+       ``m_rec_tdata`` are 0 in every cycle without their valid.
    * - AXI4-Lite responses
      - Each transfer gets exactly its expected response and read data. A response with no outstanding
        transfer of its kind fails, and so does a transfer without a response by the end of the case.
@@ -179,7 +180,7 @@ the first write of the next one, even for back-to-back cells of 128 beats.
 Directed reset checks
 ---------------------
 
-The ``reset_core`` and ``reset_cfg`` runs play their case first and then run three directed sequences
+The ``reset_core`` and ``reset_cfg`` runs play their case first and then run four directed sequences
 that the bench writes itself. Pixel data, the geometry, UPDATE_SHIFT, THRESHOLD, VAR_SEED, the gaps
 between cells and transfers, and the reset cycle are drawn at random, so every gate-level run, which
 reseeds ``$urandom``, starts from another state.
@@ -216,6 +217,13 @@ and their random phases reach writes of both latencies.
      - The first sequence with ``rst_n`` and ``cfg_rst_n`` asserted together, with a THRESHOLD write in
        flight. Unless it was answered before the resets, the write must get no response, and the
        register must read its reset value in either case.
+   * - test mode
+     - Raise ``test_mode`` with ``scan_en`` left at 0 while the block is quiet. The reset synchronizers
+       are then bypassed and the clock gates still follow their enables, so the block must work as in
+       function. A THRESHOLD write and its read-back must complete with OKAY. Then the run's own reset
+       is pulsed for its minimum length, and THRESHOLD and CONTROL must read their reset values after
+       ``rst_n`` and keep their values after ``cfg_rst_n``. A last write and read-back follow, and
+       ``test_mode`` falls again.
 
 .. list-table:: Handoff sweep outcomes
    :header-rows: 1
@@ -291,9 +299,11 @@ design review.
      - DR-6, DR-13, R2-1
      - Template state and seeding
    * - ``params``
-     - UPDATE_SHIFT 0 to 7 and THRESHOLD changes between cells
+     - UPDATE_SHIFT 0 to 7 and THRESHOLD changes between cells, then 16 x 64 cells with narrow bright and
+       dark bands on rows 40, 48 and 56 folded in with ``k = 0``, and a uniform cell, whose correlations
+       are all 0 and whose phase is therefore -16R on both axes
      -
-     - Update, Control
+     - Update, Control, Phase engine, Template projections
    * - ``geometry``
      - GEOMETRY written while enabled, then disabled, changed and enabled again, illegal values, enable
        cleared and set inside a cell
@@ -301,18 +311,21 @@ design review.
      - Control
    * - ``axi``
      - every register, unmapped offsets, writes to read-only registers, strobes, MEM_DATA of all three
-       memories while idle and refused while enabled, a read and a write offered together
+       memories while idle and refused while enabled, a read and a write offered together, and the
+       aliases of every register with one of address bits 8 to 11 set, written with new values and
+       read, each followed by a read of every register
      - DR-7
      - Configuration bus, and the interface's Registers and Responses
    * - ``reset_core``
-     - ``rst_n`` in mid-traffic from the case, then the directed sequences for ``rst_n`` and both resets
+     - ``rst_n`` in mid-traffic from the case, then the directed sequences for ``rst_n`` and both resets,
+       and ``rst_n`` in test mode
      - DR-5, DR-6, R2-2
-     - Resets
+     - Resets, Scan and modes
    * - ``reset_cfg``
      - ``cfg_rst_n`` in mid-traffic from the case, then the directed sequences for ``cfg_rst_n`` and both
-       resets
+       resets, and ``cfg_rst_n`` in test mode
      - DR-5, R2-2
-     - Resets
+     - Resets, Scan and modes
 
 Running the bench
 -----------------
@@ -344,3 +357,40 @@ Limits of the bench
 - The mean banks are told apart by ``even`` and ``odd`` in their instance paths, which a netlist must
   keep.
 - The phase bound on directed records is the search range at R = 3.
+- In test mode the bench does not check how soon the slave accepts a transfer after a release, because
+  the specification times that through the synchronizers that test mode bypasses. The next transfer is
+  offered 16 cycles after the release.
+
+Known weaknesses
+----------------
+
+The mutant check of sign-off draws 30 mutants over the whole design and 20 more in control logic. On
+the current RTL the bench catches 29 of the first and 19 of the second, and the survivors are the first
+two mutants below. The other two survived an earlier draw. None of the four changes an output under
+any input that the specification allows, so no test can catch them. They are kept here rather than
+removed from the RTL, because the RTL is not changed to suit the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no test can catch it
+   * - ``u_phase_engine.flat`` never true (a bit of ``fall`` stuck at 1 in ``fall == '0``)
+     - ``flat`` only matters at an interior peak. There ``s*`` is the first shift with the largest
+       ``C``, so ``C(s*) > C(s*-1)`` and ``rise`` is at least 1. The ``den = 0`` rule of the
+       specification can therefore never apply. A uniform cell, whose correlations are all 0, peaks
+       at ``-R`` and takes the edge rule, as the ``params`` run shows.
+   * - ``u_pass_control.s06_valid`` without its reset
+     - The flop loads ``s05_valid``, which is reset, on the first ``clk`` edge of a reset, and the
+       clock runs through every reset. Before that edge it only feeds ``s07_valid`` and the idle term of
+       the registers, and every register that uses them is held in reset.
+   * - ``u_phase_engine.u_offset_gate`` enabled in every cycle of the phase
+     - The rounding offsets take the cell sum and the committed template sum. Neither changes between
+       ``L+3`` and ``L+110``, because the projection set is not written again before the well-formed
+       cell after the next, and a commit never falls inside a phase. The extra load in ``L+2`` is
+       overwritten before ``L+5``, where the offsets are first used.
+   * - ``u_phase_engine.u_stream_gate`` enabled in every cycle of the phase
+     - Outside the stream the step counter and cell index are then cleared instead of held. Apart from
+       the end-of-stream test, which there can only clear a flag that is already 0, every reader of the
+       two is qualified by the stream flag.

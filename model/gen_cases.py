@@ -18,6 +18,9 @@ PACKAGE = os.path.join(ROOT, "rtl", "tmu_pkg.sv")
 # still samples real texture and not a clamped edge.
 MARGIN = 8
 
+# rows, amplitudes (LSB) and half widths (1/16 pixel) of the bands in the params case
+BANDS = ((48, 90, 20), (56, -80, 28), (40, 60, 24))
+
 # spacing rules of the case format
 TRANSFER_SPACING = 30
 SETTING_GUARD = 40
@@ -67,6 +70,16 @@ class Texture:
                         if distance < half_width:
                             field[y][x] += amplitude * (half_width - distance) // half_width
         self.field = [[tmu_model.clamp(value, 16 * 12, 16 * 243) for value in row] for row in field]
+
+    def band(self, row, amplitude, half_width):
+        """A horizontal band centred on cell row `row`, amplitude in LSB and half width in 1/16 pixel."""
+        centre = 16 * (MARGIN + row)
+        for y in range(self.height):
+            distance = abs(16 * y - centre)
+            if distance < half_width:
+                change = 16 * amplitude * (half_width - distance) // half_width
+                self.field[y] = [tmu_model.clamp(value + change, 16 * 12, 16 * 243)
+                                 for value in self.field[y]]
 
     @staticmethod
     def blur_rows(rows):
@@ -484,6 +497,28 @@ def case_params(case):
     case.read(UPDATE_SHIFT, cycle=case.finishes[-1] + middle)
     case.cell(texture)
 
+    # Narrow bands on a few rows near the bottom of a 16 x 64 cell, folded in with k = 0. Rows 48
+    # and 56 carry bands and rows 58 and 63 do not, so a delta of one template row applied to the
+    # projection of another moves the vertical phase.
+    case.settle()
+    case.enable(0, lead=0)
+    case.wait_idle()
+    case.geometry(16, 64)
+    case.write(UPDATE_SHIFT, 0)
+    case.enable()
+    texture = case.texture(stripes=2)
+    for row, amplitude, half_width in BANDS:
+        texture.band(row, amplitude, half_width)
+    for shift_y in (0, 0, 5, -7, 11, -3, 9, -12, 2):
+        case.cell(texture, rng.randint(-6, 6), shift_y)
+
+    # A uniform cell has every correlation 0, so the tie rule gives s* = -R on both axes.
+    uniform = [[140] * case.width for _ in range(case.height)]
+    case.finishes.append(case.stream(cell_beats(uniform, case.width, case.height)))
+    case.shifts.append((0, 0))
+    for _ in range(3):
+        case.cell(texture)
+
 
 def case_geometry(case):
     # default geometry, refused change while enabled
@@ -642,6 +677,21 @@ def case_axi(case):
     case.write(MEM_ADDR, 1 << 12 | 4 << 3 | 0)
     case.read(MEM_DATA)
     case.read(CELL_COUNT)
+
+    # Aliases with one high address bit set are unmapped offsets. Every write carries a value that
+    # the real register does not hold, so a decode that ignores the bit shows in the read-back.
+    registers = (CONTROL, STATUS, GEOMETRY, UPDATE_SHIFT, THRESHOLD, VAR_SEED, CELL_COUNT,
+                 MEM_ADDR, MEM_DATA, ID)
+    aliased_writes = ((CONTROL, 1), (GEOMETRY, 48 << 8 | 24), (UPDATE_SHIFT, 6),
+                      (THRESHOLD, 0x3C), (VAR_SEED, 0x77), (MEM_ADDR, 2 << 12 | 1 << 3 | 1),
+                      (MEM_DATA, 0x0F0F0F0F))
+    for high in (0x100, 0x200, 0x400, 0x800):
+        for address, value in aliased_writes:
+            case.write(high | address, value)
+        for address in registers:
+            case.read(high | address)
+        for address in registers:
+            case.read(address)
 
 
 def case_reset_core(case):
