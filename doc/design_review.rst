@@ -117,7 +117,7 @@ it. Runs are named by their bench plusarg (``+test=NAME``), model checks by thei
      - serious
      - A seed writes VAR_SEED (reset value 4) into every variance, and the interface document gives
        guidance for it. With rounding half up and k of 1 or more a non-zero variance never returns to 0.
-     - ``seed`` (VAR_SEED 0 and non-zero); ``test_variance_seeded_at_zero_stays_zero``
+     - ``seed`` (VAR_SEED 0 and non-zero); ``test_variance_seeded_at_zero_never_grows_below_half_step``
    * - R2-2
      - An asynchronous clear of one handshake half while the other half runs takes a write that
        nobody sent, or captures a mixture of old and cleared bits.
@@ -138,18 +138,18 @@ it. Runs are named by their bench plusarg (``+test=NAME``), model checks by thei
      - serious
      - Normal records go first, error records wait in a queue of four and may overtake earlier cells;
        the sequence number tells them apart. Four entries are proved enough in the specification.
-     - ``framing`` (a start of cell on every beat); ``test_error_record_overtakes``
+     - ``framing`` (a start of cell on every beat); ``test_error_record_overtakes_earlier_cell``
    * - R2-5
      - With a long gap, the commit rule ("wait until the running phase has ended") lets update k-1
        commit before phase k, against the template-state table.
      - serious
      - Update j commits only after the phase of cell j+1 has ended, however long the gap. Malformed
        cells are not counted.
-     - ``gaps``; ``test_commit_waits_for_next_phase``
+     - ``gaps``; ``test_phase_uses_projections_after_update_k_minus_2``
    * - R2-6
      - Enable cleared inside a cell leaves the engine waiting for beats that never come, and enable set
        inside a cell has no defined start.
      - serious
      - Clearing enable drops a partial cell at once without a record, and complete cells drain before
        idle. After enable rises, beats are ignored up to the first start of cell.
-     - ``geometry`` (disable mid-cell, enable mid-stream)
+     - ``gaps`` (disable mid-cell, enable mid-stream); ``test_disable_drops_the_arriving_cell``

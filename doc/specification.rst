@@ -26,7 +26,8 @@ A cell is ``W`` pixels wide and ``H`` rows high, with ``W`` in 16, 20, 24, 28, 3
 of 4 from 32 to 64. A beat carries four pixels of one row, so a row is ``W/4`` beats and the cell is
 ``N = W*H/4`` beats, from 128 to 512. Pixel ``x`` of row ``y`` is lane ``x mod 4`` of beat
 ``y*W/4 + x div 4``. ``R`` is ``PHASE_RANGE`` in ``tmu_pkg``, the phase search range in whole pixels.
-The block is built with ``R = 3``.
+The block is built with ``R = 2``, the value that comes nearest the planned cell count (see the
+runs record of the trial synthesis).
 
 Formats
 -------
@@ -287,7 +288,7 @@ written.
   read of the word, which is after the second.
 
 Compare ``k`` reads a position at least ``N - (2R + 2)*W/4 - D_w`` cycles after update ``k-1`` wrote
-it, which is 81 cycles or more at ``R = 3``, ``W = 16``, ``N = 128``, so the memory always holds update ``k-1``
+it, which is 89 cycles or more at ``R = 2``, ``W = 16``, ``N = 128``, so the memory always holds update ``k-1``
 in full when compare ``k`` reads it.
 
 Edge register

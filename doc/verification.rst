@@ -356,7 +356,6 @@ Limits of the bench
   stricter reading, which counts four whole cycles from the release itself, would refuse that edge too.
 - The mean banks are told apart by ``even`` and ``odd`` in their instance paths, which a netlist must
   keep.
-- The phase bound on directed records is the search range at R = 3.
 - In test mode the bench does not check how soon the slave accepts a transfer after a release, because
   the specification times that through the synchronizers that test mode bypasses. The next transfer is
   offered 16 cycles after the release.

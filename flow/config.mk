@@ -47,10 +47,10 @@ export SYNTH_HIERARCHICAL = 1
 # floorplan
 # The outline is committed. The floorplan and clocking note (Core size) derives it from the area
 # after the scan swap, and `make outline` prints the figures again from a fresh floorplan.
-export DIE_AREA = 0 0 2407.20 1614.06
-export CORE_AREA = 10.08 11.34 2397.12 1602.72
+export DIE_AREA = 0 0 2390.40 1602.72
+export CORE_AREA = 10.08 11.34 2380.32 1591.38
 export FLOORPLAN_UTILIZATION = 56
-export FLOORPLAN_LANE_BAND = 588
+export FLOORPLAN_LANE_BAND = 573
 export FLOORPLAN_VARIANCE_CHANNEL = 80
 export FLOORPLAN_PIN_HALO = 40
 export FLOORPLAN_SIDE_HALO = 10
@@ -63,6 +63,7 @@ export PDN_TCL = $(TMU_FLOW)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TMU_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TMU_FLOW)/supply_connect.tcl
 export SCAN_CHAINS = 8
 
 # clock tree

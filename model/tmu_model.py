@@ -5,7 +5,7 @@ import argparse
 import math
 import sys
 
-PHASE_RANGE = 3
+PHASE_RANGE = 2
 
 # fixed schedule, in clk cycles from L
 COMPARE_START = 112

@@ -2,7 +2,7 @@
 package tmu_pkg;
 
   // phase search range in whole pixels, per axis (2 to 3)
-  localparam int PHASE_RANGE = 3;
+  localparam int PHASE_RANGE = 2;
 
   // lanes and cell geometry
   localparam int LANES = 4;

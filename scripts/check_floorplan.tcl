@@ -329,6 +329,25 @@ result [expr {![llength $supply_faults] && ![llength $signal_faults]}] layers \
   [expr {[llength $supply_faults] || [llength $signal_faults] ? [join [concat [lrange $supply_faults 0 4] [lrange $signal_faults 0 4]] "; "] :
     "supply pins on TopMetal1, nothing on TopMetal2, no signal wire above Metal5"}]
 
+# supply connections
+# Every supply pin of every cell and macro must be on a supply net of its own kind.
+set open_supplies {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {![llength $open_supplies] && $supply_pins}] supply_connections \
+  [expr {[llength $open_supplies] ? "[llength $open_supplies] open: [join [lrange $open_supplies 0 4] {; }]" :
+    "$supply_pins supply pins, each on a net of its kind"}]
+
 # scan flops
 proc is_bterm {object} {
   return [string match *_p_odb__dbBTerm $object]
