@@ -21,26 +21,25 @@ design as it will be placed, ties included. The target is 56% at an aspect of 3:
    * - Quantity
      - Value
    * - standard cells after the scan swap
-     - 1,433,349 um2 (79,602 cells, 13,163 of them scan flops, 6,406 ties)
+     - 1,396,825 um2 (13,089 of the cells scan flops)
    * - macros
      - 697,384 um2
    * - core area at 56%
-     - 3,804,880 um2
+     - 3,740,373 um2
    * - core, rounded to whole sites (0.48 um) and rows (3.78 um)
-     - 2,387.04 x 1,591.38 um, 56.09%
+     - 2,370.24 x 1,580.04 um, 55.92%
    * - die, with 10.08 um at the sides and 11.34 um at top and bottom
-     - 2,407.20 x 1,614.06 um
+     - 2,390.40 x 1,602.72 um
 
-These are the figures from which the committed outline was derived. The RTL has grown a little since,
-and the latest floorplan holds 1,454,106 um2 of cells (80,908 cells, 13,348 scan flops), which is
-56.64% of the same core and inside the one-point tolerance of the floorplan check.
+These figures come from the floorplan of the RTL at ``PHASE_RANGE`` 2 (run ``R = 2, outline
+re-derived`` in the runs table), and the committed outline was derived from them.
 
 The margins between die and core leave room for the pins and are whole sites and rows, so the
 cell rows and the routing tracks keep one grid from the die origin. ``make outline`` prints these
 figures again from a fresh floorplan, and ``flow/config.mk`` carries the outline as ``DIE_AREA``
 and ``CORE_AREA``.
 
-Note that the RTL as measured here is about 2.3 times the planned 34,000 cells and 1.5 times the
+Note that the RTL as measured here is about 2.4 times the planned 34,000 cells and 1.5 times the
 planned 8,500 flops, mostly in the pass controller and its lanes, the framing and the template
 projections. The outline moves with it until the RTL is frozen. At the planned 0.78 mm2 of cells
 the same rule gives the plan's core of about 1,990 x 1,327 um.
@@ -100,12 +99,12 @@ Macro lines
 Every signal pin of these SRAMs is on the bottom edge of the macro. In R0 the pins face down and in
 MX they face up, so a macro on the north edge is R0 and one on the south edge is MX, and the pins
 always face the logic. The macros are 4,181 um wide together, more than the north and south edges
-(4,774 um) can take once the corners are left for framing and the pins, so they take three lines:
+(4,741 um) can take once the corners are left for framing and the pins, so they take three lines:
 
 .. code-block:: text
 
    north  [CB2 R0]                 [mean even int R0]  [mean even frac R0]
-                                   |         lane band, 588 um          |
+                                   |         lane band, 573 um          |
    west   framing                  [mean odd int MX]   [mean odd frac MX]    east
    pixels     phase engine             score, records    ^ variance        results
           [CB0 MX][CB1 MX]    bus, clocks, scan        [variance MX]
@@ -127,19 +126,18 @@ Lane band
 
 The band is sized so that the lanes sit at about 60% density between the halos. When the band was
 set, the eight lane instances (``g_lane[i].u_compare_lane`` and ``g_lane[i].u_update_lane``, inside
-``u_pass_control``) were 366,551 um2 after the scan swap. The band runs the width of a bank,
+``u_pass_control``) were 355,497 um2 after the scan swap. The band runs the width of a bank,
 702.83 + 80 + 419.95 = 1,202.78 um, so
 
 .. code-block:: text
 
-   band = 366,551 / (0.60 x 1,202.78) + 2 x 40 = 508 + 80 = 588 um
+   band = 355,497 / (0.60 x 1,202.78) + 2 x 40 = 493 + 80 = 573 um
 
-between the faces of the even and the odd bank. The row grid makes it 588.79 um in the layout. The
-latest RTL has 355,475 um2 of lanes, for which ``make outline`` gives 573 um, and the band is set
-again with the outline at RTL freeze. At the plan's 12,500 lane cells (about 0.22 mm2) the same rule
+between the faces of the even and the odd bank. The row grid makes it 573.67 um in the layout. The
+band is set again with the outline at RTL freeze. At the plan's 12,500 lane cells (about 0.22 mm2) the same rule
 gives about 385 um.
 
-Nothing holds the lanes inside the band yet. In the last placement only 35% of the lane area
+Nothing holds the lanes inside the band yet. In the placement at R = 3 only 35% of the lane area
 landed there, and other logic filled the band to 52%. A region over the band with the lanes as its
 group stopped the placer's timing repair (RSZ-2008), so the lanes are placed freely for now.
 
@@ -325,7 +323,7 @@ stitched straight into that flop, so its Q still feeds the next stage and nothin
 ends on it. The ``cfg_clk`` flops lead the chain whose strip holds them. Where that chain passes to
 the ``clk`` tree it goes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) that is
 open while the launching ``cfg_clk`` flop's clock is low, which gives the ``clk`` flop half a
-period of hold margin. On the current RTL the chains hold 1,668 or 1,669 flops each. They can differ
+period of hold margin. At R = 2 the chains hold 1,636 or 1,637 flops each. They can differ
 by more, because a run of flops that feed only each other is never split between chains.
 
 Checks

@@ -1,0 +1,66 @@
+Trancoso-TMU runs
+=================
+
+One line for each run that decided something. Slacks are at the slow corner (1.08 V, 125 C) in
+``func`` unless marked, in ns. Before the clock tree the clocks are ideal and hold is shown only for
+reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - trial synthesis, R = 3
+     - d47913a
+     - detailed placement
+     - +0.561
+     - 0
+     - -0.384
+     - 0 (global route probe)
+     - not run
+     - 91,354 placed
+     - 1.454 (after scan swap)
+   * - R = 2, first outline
+     - 18fe9d2 with R = 2
+     - detailed placement
+     - +0.546
+     - 0
+     - -0.342
+     - not run
+     - not run
+     - 85,935 placed
+     - 1.472 placed
+   * - R = 2, outline re-derived
+     - f92329c
+     - detailed placement
+     - +0.658
+     - 0
+     - -0.275
+     - not run
+     - not run
+     - 85,900 placed
+     - 1.472 placed
+   * - clock tree and global route probe
+     - f92329c placement, before the supply hook
+     - global route
+     - -0.097
+     - -0.146
+     - -0.049
+     - 0
+     - not run
+     - 93,665
+     - 1.62 (64.4% utilization)
+
+Records: ``trial_synthesis.rst`` (cell count and PHASE_RANGE), ``placement.rst`` (floorplan, placed
+timing and the supply-connection fault) and ``clock_tree_probe.rst`` (a first look past placement). The picture ``placement.png`` shows the placed design of
+the last run, cells coloured by unit: framing orange, phase engine red, template projections purple,
+compare and update lanes blue, pass control teal, score yellow, bus pink, macros grey. It is made by
+``flow/layout_picture.py``.
