@@ -320,7 +320,7 @@ eight vertical strips of equal flop count, and each chain runs up the west half 
 down the east half, so both ends sit near the scan pins on the south edge. A flop whose only load is
 the D pin of another flop on the same tree, such as the first stage of a ``tmu_reset_sync``, is
 stitched straight into that flop, so its Q still feeds the next stage and nothing else and no chain
-ends on it. The ``cfg_clk`` flops lead the chain whose strip holds them. Where that chain passes to
+ends on it. The ``cfg_clk`` flops come first in the chain whose strip holds them. Where that chain passes to
 the ``clk`` tree it goes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) that is
 open while the launching ``cfg_clk`` flop's clock is low, which gives the ``clk`` flop half a
 period of hold margin. At R = 2 the chains hold 1,636 or 1,637 flops each. They can differ

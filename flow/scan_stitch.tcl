@@ -181,7 +181,7 @@ foreach members $units {
 set clk_units [lsort -integer -index 0 $clk_units]
 set total [llength $flops]
 
-# The cfg_clk flops lead the chain whose strip holds their centre.
+# The cfg_clk flops come first in the chain whose strip holds their centre.
 set cfg_chain 0
 if {$cfg_count} {
   set sum 0

@@ -179,20 +179,20 @@ class Case:
 
     def write(self, address, data, strobe=0xF, cycle=None, pair=False):
         """Without a cycle the write follows the case's time line, with one it is placed there."""
-        issue = self.transfer_cycle(self.cycle if cycle is None else cycle)
-        self.add(issue, f"write {address:03x} {data:08x} {strobe:x}")
-        self.last_transfer = issue + (TRANSFER_SPACING if pair else 0)
+        start = self.transfer_cycle(self.cycle if cycle is None else cycle)
+        self.add(start, f"write {address:03x} {data:08x} {strobe:x}")
+        self.last_transfer = start + (TRANSFER_SPACING if pair else 0)
         if cycle is None:
-            self.cycle = issue
-        return issue
+            self.cycle = start
+        return start
 
     def read(self, address, cycle=None):
-        issue = self.transfer_cycle(self.cycle if cycle is None else cycle)
-        self.add(issue, f"read {address:03x}")
-        self.last_transfer = issue
+        start = self.transfer_cycle(self.cycle if cycle is None else cycle)
+        self.add(start, f"read {address:03x}")
+        self.last_transfer = start
         if cycle is None:
-            self.cycle = issue
-        return issue
+            self.cycle = start
+        return start
 
     def geometry(self, width, height):
         self.write(GEOMETRY, height << 8 | width)
@@ -206,7 +206,7 @@ class Case:
         return cycle
 
     def settle(self):
-        """Wait until any transfer issued so far has surely been answered."""
+        """Wait until any transfer offered so far has surely been answered."""
         self.cycle = max(self.cycle, self.last_transfer + SETTING_GUARD)
 
     def stream(self, beats, cycle=None, bubbles=0):
@@ -240,9 +240,9 @@ class Case:
         if self.finishes:
             self.cycle = max(self.cycle, self.finishes[-1] + self.beats + IDLE_WAIT)
 
-    def enable(self, value=1, lead=SETTING_GUARD + 20):
+    def enable(self, value=1, margin=SETTING_GUARD + 20):
         cycle = self.write(CONTROL, value)
-        self.cycle = cycle + lead
+        self.cycle = cycle + margin
         return cycle
 
     def stim_lines(self, end):
@@ -308,7 +308,7 @@ def case_gaps(case):
 
     # 20 x 36 after a geometry change, enabled while the stream is mid-cell
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.geometry(20, 36)
     case.settle()
@@ -328,7 +328,7 @@ def case_gaps(case):
     # disable while a cell arrives, so that it is dropped without a record
     beats = cell_beats(make_cell(rng, texture, case.width, case.height), case.width, case.height)
     case.stream(beats[:60], case.cycle + 20)
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.stream(beats[60:], case.cycle + 1)
     case.wait_idle()
     case.read(STATUS)
@@ -425,7 +425,7 @@ def case_framing(case):
 
     # counters and status once idle
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.read(CELL_COUNT)
     case.read(STATUS)
@@ -447,7 +447,7 @@ def case_seed(case):
 
     # memory written through MEM_DATA while idle, then a new seed with a non-zero variance
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.read(STATUS)
     case.write(MEM_ADDR, 2 << 12 | 5 << 3 | 1)
@@ -465,7 +465,7 @@ def case_seed(case):
 
     # the seed's own values read back
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.read(STATUS)
     case.write(MEM_ADDR, 0 << 12 | 9 << 3 | 2)
@@ -501,7 +501,7 @@ def case_params(case):
     # and 56 carry bands and rows 58 and 63 do not, so a delta of one template row applied to the
     # projection of another moves the vertical phase.
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.geometry(16, 64)
     case.write(UPDATE_SHIFT, 0)
@@ -533,7 +533,7 @@ def case_geometry(case):
 
     # illegal values while idle
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     for value in (64 << 8 | 18, 30 << 8 | 24, 68 << 8 | 24, 48 << 8 | 36, 48 << 8 | 12,
                   33 << 8 | 24, 0, 0xFFFFFFFF):
@@ -555,7 +555,7 @@ def case_geometry(case):
 
     # the same geometry written again starts a new template
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.read(STATUS)
     case.write(GEOMETRY, 48 << 8 | 28)
@@ -564,7 +564,7 @@ def case_geometry(case):
     for index in range(4):
         case.cell(texture, 0 if index < 2 else 9, 0 if index < 2 else -9, defects=1)
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.write(GEOMETRY, 64 << 8 | 32)
     case.read(GEOMETRY)
@@ -630,7 +630,7 @@ def case_axi(case):
 
     # memory reads of all three memories while idle, even and odd rows
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.read(STATUS)
     case.read(CELL_COUNT)
@@ -672,7 +672,7 @@ def case_axi(case):
     case.cell(texture)
     case.cell(texture, -7, 4, defects=2)
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.write(MEM_ADDR, 1 << 12 | 4 << 3 | 0)
     case.read(MEM_DATA)
@@ -729,7 +729,7 @@ def case_reset_core(case):
         shift = (rng.randint(-12, 12), rng.randint(-12, 12)) if index >= 2 else (0, 0)
         case.cell(texture, *shift, defects=2)
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.read(CELL_COUNT)
     case.read(STATUS)
@@ -761,7 +761,7 @@ def case_reset_cfg(case):
     case.read(THRESHOLD, cycle=case.finishes[-1] + middle)
     case.cell(texture)
     case.settle()
-    case.enable(0, lead=0)
+    case.enable(0, margin=0)
     case.wait_idle()
     case.read(CELL_COUNT)
     case.read(STATUS)
