@@ -63,7 +63,7 @@ it. Runs are named by their bench plusarg (``+test=NAME``), model checks by thei
      - ``seed`` (MEM_DATA write then enable), ``reset_core``
    * - DR-7
      - Software writes the memory while the engine runs. If the slave waits for idle, the write that
-       clears enable can never be issued and the bus hangs.
+       clears enable can never be sent and the bus hangs.
      - serious
      - A MEM_DATA or GEOMETRY access while not idle completes at once with SLVERR and no effect.
        STATUS shows idle.
