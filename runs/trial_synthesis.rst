@@ -81,3 +81,14 @@ synthesis (1.5 x 68,000 logic cells), but the placed count (85,900) is over the 
 limits give as twice the plan. This is listed as open in ``signoff/pending``. Reducing it needs an
 architecture change (projection sets in latch arrays or a small SRAM, one shared score multiplier,
 narrower interpolation), which needs its own review.
+
+Gate-level simulation of the synthesized netlist
+------------------------------------------------
+
+``signoff run --only gatesim,size`` on the R = 2 netlist (commit f92329c RTL): ``size`` passes with
+74,187 logic cells, and every bench run passes on the synthesized netlist from the random and
+all-ones starts (12 of 13 items). The thirteenth item, the final netlist, failed because no routed
+database exists yet::
+
+    ERROR gatesim      12 of 13 items passed, 123 s
+            error final/build: files.odb: there is no file build/flow/results/ihp-sg13g2/trancoso_tmu/base/6_final.odb

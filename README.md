@@ -27,6 +27,7 @@ slow corner with ideal clocks. The clock tree, routing and the full sign-off run
 | pins | pixels west, results east, bus and scan south | as specified (floorplan check) | placement, f92329c |
 | routing layers | signals Metal1 to Metal5, power Metal5 and TopMetal1 | as specified (floorplan check) | placement, f92329c |
 | global route overflow | none | 0 | clock tree probe, f92329c |
+| gate-level bench | every run on synthesized and final netlists | synthesized netlist: all runs pass; final netlist: not built | gatesim probe, f92329c |
 | hold at fast corner, IR drop, DRC, LVS, antennas | sign-off | not run | |
 
 Open items stand in `signoff/pending`. The block is one flat level, so there is no hierarchy to
