@@ -62,17 +62,23 @@ export PDN_TCL = $(TMU_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TMU_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TMU_FLOW)/post_global_place.tcl
+export CLOCK_GATE_FANOUT = 6
+export CLOCK_GATE_SPAN = 80
 export POST_DETAIL_PLACE_TCL = $(TMU_FLOW)/supply_connect.tcl
 export SCAN_CHAINS = 8
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The builder takes only the two root nets. Each split clock gate drives its few registers directly,
+# so the gated nets need no tree of their own. Liberty's fanout limit of 8 binds the leaves.
+export CTS_ARGS = -clk_nets {clk cfg_clk} -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -balance_levels \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -repair_clock_nets
+export PRE_CTS_TCL = $(TMU_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TMU_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export MACRO_CLOCK_LEAD = 0.4
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -16,12 +16,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ORFS tracks files but not settings, so any change to the settings, hooks or constraints starts the
 # variant again from synthesis.
 FLOW_SETTINGS = flow/config.mk constraints/flow.sdc \
-  $(filter-out flow/synth_report.tcl flow/outline.tcl,$(wildcard flow/*.tcl))
+  $(filter-out flow/synth_report.tcl flow/outline.tcl flow/power_sources.tcl,$(wildcard flow/*.tcl))
 FLOW_STAMP = $(FLOW_RESULTS)/settings.stamp
 
-.PHONY: synth floorplan place cts grt synth-report outline check-floorplan
+.PHONY: synth floorplan place cts grt route finish synth-report outline check-floorplan layout-picture
 
-synth floorplan place cts grt: $(FLOW_STAMP)
+synth floorplan place cts grt route finish: $(FLOW_STAMP)
 	$(ORFS) $@
 
 $(FLOW_STAMP): $(FLOW_SETTINGS)
@@ -41,3 +41,6 @@ outline: floorplan
 check-floorplan: place
 	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  CHECK_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
+
+layout-picture: finish
+	openroad -python -no_init $(CURDIR)/flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb runs/layout.png

@@ -283,12 +283,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
           set location [center $previous_inst]
           set latch [new_inst sg13g2_dllrq_1 "scan_lockup_$bit" $location]
           set tie [new_inst sg13g2_tiehi "scan_lockup_tie_$bit" $location]
-          set tie_net [new_net "scan_lockup_tie_$bit"]
+          set tie_net [new_net "scan_lockup_high_$bit"]
           [$tie findITerm L_HI] connect $tie_net
           [$latch findITerm RESET_B] connect $tie_net
           [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
           [$latch findITerm D] connect $previous
-          set previous [new_net "scan_lockup_$bit"]
+          set previous [new_net "scan_lockup_out_$bit"]
           [$latch findITerm Q] connect $previous
           incr lockups
         }
