@@ -1,0 +1,104 @@
+# Reports and checks on the final layout beyond the sign-off command
+
+REPORTS_MK := $(lastword $(MAKEFILE_LIST))
+REPORTS_DIR ?= build/reports
+REPORT_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/trancoso_tmu/base)
+REPORT_ODB ?= $(REPORT_RESULTS)/6_final.odb
+REPORT_GDS ?= $(REPORT_RESULTS)/6_final.gds
+PORT_SKEW_BAR_PS ?= 300
+PYTHON_EXE ?= python3
+
+# SPEF is the folder of the sign-off's extracted parasitics, one file per corner. SPEF=estimate
+# estimates them from the global routes instead, and the reports say so.
+SPEF ?= build/signoff/trancoso_tmu/parasitics
+
+REPORT_OPENROAD = openroad -no_init -threads 4 -exit
+REPORT_ENV = REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_DIR=$(abspath $(REPORTS_DIR)) \
+  SPEF=$(if $(filter estimate,$(SPEF)),estimate,$(abspath $(SPEF))) $(if $(STAGES),STAGES="$(STAGES)")
+
+.PHONY: reports stage-slack cloned-registers port-clocks top-metal2 reports-spoiled
+
+# One after the other, so that a parallel make keeps to four threads, and every report is written
+# even when an earlier one fails.
+reports:
+	status=0; \
+	for target in stage-slack cloned-registers port-clocks top-metal2; do \
+	  $(MAKE) --no-print-directory -f $(REPORTS_MK) $$target REPORT_RESULTS=$(REPORT_RESULTS) || status=1; \
+	done; \
+	exit $$status
+
+stage-slack:
+	$(REPORT_ENV) $(REPORT_OPENROAD) scripts/stage_slack.tcl
+
+cloned-registers:
+	$(REPORT_ENV) $(REPORT_OPENROAD) scripts/cloned_registers.tcl
+
+# One session per corner and mode, since OpenSTA mixes the delays of corners loaded together.
+PORT_CLOCK_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+port-clocks:
+	rm -rf $(REPORTS_DIR)/port_clocks $(REPORTS_DIR)/port_clocks.rst
+	status=0; \
+	for session in $(PORT_CLOCK_SESSIONS); do \
+	  REPORT_MODE=$${session%_*} REPORT_CORNER=$${session#*_} PORT_SKEW_BAR_PS=$(PORT_SKEW_BAR_PS) \
+	    $(REPORT_ENV) $(REPORT_OPENROAD) scripts/port_clocks.tcl || status=1; \
+	done; \
+	cat $(PORT_CLOCK_SESSIONS:%=$(REPORTS_DIR)/port_clocks/%.rst) > $(REPORTS_DIR)/port_clocks.rst || status=1; \
+	exit $$status
+
+top-metal2:
+	REPORT_GDS=$(abspath $(REPORT_GDS)) REPORT_DIR=$(abspath $(REPORTS_DIR)) $(PYTHON_EXE) scripts/top_metal2.py
+
+# spoiled inputs
+# Each check runs once on an input spoiled on purpose and must fail with the expected message. The
+# timing ones need a global-routed REPORT_ODB and SPEF=estimate, or a final run.
+REPORT_SPOILED = $(REPORTS_DIR)/spoiled
+REPORT_SPOILED_ENV = REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_DIR=$(abspath $(REPORT_SPOILED)) \
+  SPEF=$(if $(filter estimate,$(SPEF)),estimate,$(abspath $(SPEF)))
+REPORT_SPOILED_STAGES = 00 01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16 17
+
+# report_expect_failure LOG PATTERN: the last command failed and its log holds the pattern
+report_expect_failure = status=$$?; test $$status -ne 0 && grep -q $(2) $(1) \
+  && echo "fails as expected: $$(grep -m1 FAIL $(1))" || { echo "did not fail as expected, see $(1)"; exit 1; }
+
+reports-spoiled:
+	rm -rf $(REPORT_SPOILED)
+	mkdir -p $(REPORT_SPOILED)/no_parasitics
+
+# stage list with a stage that the design does not have
+	STAGES="$(REPORT_SPOILED_STAGES)" $(REPORT_SPOILED_ENV) $(REPORT_OPENROAD) scripts/stage_slack.tcl \
+	  > $(REPORT_SPOILED)/stage_slack.log 2>&1; $(call report_expect_failure,$(REPORT_SPOILED)/stage_slack.log,"no register of stage s17")
+
+# parasitics missing and no SPEF=estimate
+	$(REPORT_SPOILED_ENV) SPEF=$(abspath $(REPORT_SPOILED))/no_parasitics $(REPORT_OPENROAD) scripts/stage_slack.tcl \
+	  > $(REPORT_SPOILED)/no_parasitics.log 2>&1; $(call report_expect_failure,$(REPORT_SPOILED)/no_parasitics.log,"no parasitics")
+
+# lane 2's threshold register renamed as if cloned, so the named register is missing
+	printf '%s\n' 'read_db $(abspath $(REPORT_ODB))' \
+	  'foreach instance [[ord::get_db_block] getInsts] {' \
+	  '  set name [$$instance getName]' \
+	  '  if {[string match {u_pass_control/g_lane*2*.u_compare_lane/s08_threshold*} $$name]} {' \
+	  '    $$instance rename [string map {s08_threshold s08_threshold_clone1} $$name]' \
+	  '  }' \
+	  '}' \
+	  'write_db $(abspath $(REPORT_SPOILED))/renamed.odb' | openroad -no_init -threads 4 > $(REPORT_SPOILED)/renamed.log 2>&1
+	$(REPORT_SPOILED_ENV) REPORT_ODB=$(abspath $(REPORT_SPOILED))/renamed.odb $(REPORT_OPENROAD) scripts/cloned_registers.tcl \
+	  > $(REPORT_SPOILED)/cloned_registers.log 2>&1; \
+	  $(call report_expect_failure,$(REPORT_SPOILED)/cloned_registers.log,"no register u_pass_control/g_lane.2..u_compare_lane/s08_threshold")
+
+# port register spread held to 50 ps
+	REPORT_MODE=func REPORT_CORNER=slow PORT_SKEW_BAR_PS=50 $(REPORT_SPOILED_ENV) $(REPORT_OPENROAD) scripts/port_clocks.tcl \
+	  > $(REPORT_SPOILED)/port_clocks.log 2>&1; $(call report_expect_failure,$(REPORT_SPOILED)/port_clocks.log,"over 50 ps")
+
+# GDS with two wide TopMetal2 straps 3 um apart beside a Metal1 box (layers 134/0 and 8/0 in the
+# kit's layer map), an empty GDS and a missing one
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); top = layout.create_cell("trancoso_tmu"); top.shapes(layout.layer(8, 0)).insert(db.DBox(0, 0, 10, 10)); [top.shapes(layout.layer(134, 0)).insert(db.DBox(x, 0, x + 10, 100)) for x in map(float, sys.argv[2:])]; layout.write(sys.argv[1])' \
+	  $(REPORT_SPOILED)/straps.gds 20 33
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.create_cell("trancoso_tmu"); layout.write(sys.argv[1])' \
+	  $(REPORT_SPOILED)/empty.gds
+	REPORT_GDS=$(abspath $(REPORT_SPOILED))/straps.gds REPORT_DIR=$(abspath $(REPORT_SPOILED)) $(PYTHON_EXE) scripts/top_metal2.py \
+	  > $(REPORT_SPOILED)/straps.log 2>&1; $(call report_expect_failure,$(REPORT_SPOILED)/straps.log,"1 TM2.bR violations")
+	REPORT_GDS=$(abspath $(REPORT_SPOILED))/empty.gds REPORT_DIR=$(abspath $(REPORT_SPOILED)) $(PYTHON_EXE) scripts/top_metal2.py \
+	  > $(REPORT_SPOILED)/empty.log 2>&1; $(call report_expect_failure,$(REPORT_SPOILED)/empty.log,"has no shapes")
+	REPORT_GDS=$(abspath $(REPORT_SPOILED))/missing.gds REPORT_DIR=$(abspath $(REPORT_SPOILED)) $(PYTHON_EXE) scripts/top_metal2.py \
+	  > $(REPORT_SPOILED)/missing.log 2>&1; $(call report_expect_failure,$(REPORT_SPOILED)/missing.log,"no GDS")
