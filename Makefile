@@ -4,8 +4,11 @@ SIGNOFF_CONFIG = signoff/trancoso_tmu.toml
 SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
+include scripts/scan_shift.mk
+include scripts/xstate.mk
+include scripts/reports.mk
 
-.PHONY: all test model-test cases bench mutants early ci signoff
+.PHONY: all test model-test cases bench mutants early ci signoff signoff-own power-sources
 
 all: ci
 
@@ -31,3 +34,27 @@ early: place
 ci: model-test mutants early check-floorplan
 
 test: ci
+
+# sign-off of the final layout
+# The command first, then the project's own checks of what it does not measure. Every check runs
+# even when an earlier one fails, and any failure fails the target.
+SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency reports
+
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	status=0; \
+	for target in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# supply feed points for the [power] table of the sign-off configuration
+power-sources: floorplan
+	FLOW_ODB=$(FLOW_RESULTS)/2_floorplan.odb STRAP_PITCH=200 SOURCES_FILE=$(CURDIR)/build/power_sources.toml \
+	  $(FLOW_OPENROAD) $(CURDIR)/flow/power_sources.tcl
+	cat build/power_sources.toml

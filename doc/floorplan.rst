@@ -300,12 +300,42 @@ the resets reach every register, so the bound is the shift period.
      - the implementation flow
      - free
 
-The flow's SDC is the functional one with both test inputs left free, so the flow also times the
-shift paths at the functional corners and repairs their hold. The synchronizer bypass is then also
-visible, and the reset bound there is the shift period. The clock tree keeps to the kit's fanout of
-8 (``CTS_CLUSTER_SIZE``) with buffers every 100 um at the root (``CTS_BUF_DISTANCE``). Timing repair
-waits until after the tree, when the SDC is read again so that the port budgets follow the real
-clock arrival.
+The flow's SDC is the functional one without case analysis on the test inputs, so the flow also
+times the shift paths between flops at the functional corners and repairs their hold. The
+synchronizer bypass is then also visible, and the reset bound there is the shift period. The test
+inputs' own paths are false paths in the flow, because both are held for the length of a shift or a
+capture and the sign-off modes hold them constant. Left timed, ``scan_en`` would carry a 3.3 ns
+port budget into 14,000 flops and 1,700 clock gates.
+
+Clock tree
+----------
+
+The ``clk`` tree reaches about 13,000 flops and the SRAMs over a core of 2.4 x 1.6 mm, and about
+9,200 of those flops sit behind 311 clock gates. Built by the stock flow, each gate drove a tree of
+its own across the die, so gates were clocked up to 2.5 ns before their registers and the tree was
+4.7 ns deep (``runs/clock_tree_probe.rst``). We build it in four steps instead.
+
+1. After global placement, ``flow/clock_gate_split.tcl`` copies every gate until each copy drives at
+   most 6 registers lying within 80 um (half perimeter), and puts each copy at the centre of its
+   registers. A copy shares the enable, test enable and clock of its original, so the function is
+   unchanged. A gate's load is then a few short pins, and its output slew stays well inside the
+   150 ps that sign-off allows at the typical corner.
+2. ``flow/pre_cts.tcl`` takes the SRAM clock pins off ``clk``, and the tree builder gets only the
+   two root nets (``-clk_nets``). Below a gate there is then no tree at all. The builder clusters at
+   most 8 sinks for each leaf buffer, because Liberty limits fanout to 8, and puts buffers every
+   100 um on long branches. It treats the gate clock pins as sinks with their own delay and
+   balances them against the free registers.
+3. ``flow/post_cts.tcl`` joins each SRAM's clock pins, through one ``sg13g2_buf_8`` at the macro,
+   to the branch that brings them closest to 0.4 ns ahead of the registers that capture the
+   macro's outputs (``MACRO_CLOCK_LEAD``). It picks the branch, measures the arrival and corrects
+   its estimate up to four times.
+4. The same script adds ``sg13g2_buf_4`` cells at the ``cfg_clk`` port until that tree's mean
+   arrival is within half a buffer of ``clk``'s, so the paths between the two clocks see the same
+   latency on both sides.
+
+The SDC is then read again, so that the port budgets follow the mean arrival, and setup and hold
+are repaired against the propagated clocks with a hold margin of 0.05 ns. The achieved figures are
+in the runs table and in ``runs/first_full_pass.rst``.
 
 Scan
 ----

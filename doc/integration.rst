@@ -56,6 +56,12 @@ feeds them from TopMetal2 straps that cross them. TopMetal2 inside the outline i
 the block puts nothing on it. The static IR drop limit of 2% per rail is shared between the chip's
 grid and the block's, since the drops add.
 
+The block's own drop is analysed with the chip's straps assumed horizontal, every 200 um for each
+net, with VDD and VSS alternating 100 um apart and the first VDD strap 50 um above the die's lower
+edge. Each crossing of a strap with a stripe of the same net is one feed point (248 for VDD and 256
+for VSS). A chip grid with straps further apart than this adds drop inside the block, and the
+block's figure must then be measured again with the chip's real straps.
+
 Not yet delivered
 -----------------
 

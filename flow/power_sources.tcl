@@ -1,4 +1,4 @@
-# Supply feed points for the IR analysis, printed as the [power] table of the sign-off configuration
+# Supply feed points for the IR analysis, written as the sources of the sign-off configuration's [power] table
 
 # The chip feeds the block's TopMetal1 stripes from TopMetal2 straps that cross them. The integration
 # notes assume straps every STRAP_PITCH um for each net, VDD and VSS alternating, the first VDD strap
@@ -32,7 +32,13 @@ foreach {net_name first} [list VDD [expr {$pitch / 4}] VSS [expr {3 * $pitch / 4
       }
     }
   }
-  lappend lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
-  puts stderr "$net_name: [llength $stripes] stripes, [llength $points] feed points"
+  set rows {}
+  for {set index 0} {$index < [llength $points]} {incr index 4} {
+    lappend rows [join [lrange $points $index [expr {$index + 3}]] ", "]
+  }
+  lappend lines "sources.$net_name = \[\n  [join $rows ",\n  "],\n\]"
+  puts "$net_name: [llength $stripes] stripes, [llength $points] feed points"
 }
-puts [join $lines "\n"]
+set output [open $::env(SOURCES_FILE) w]
+puts $output [join $lines "\n"]
+close $output
