@@ -40,7 +40,7 @@ test: ci
 # even when an earlier one fails, and any failure fails the target.
 SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency reports
 
-signoff: finish
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

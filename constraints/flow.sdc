@@ -69,11 +69,6 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 # would time the reset bypass into the bus ready outputs as if it switched every cycle.
 set_false_path -from [get_ports test_mode]
 
-# scan_en, like test_mode, is held for the length of a shift or a capture, and the sign-off modes keep
-# it constant. Its paths into 14,000 flops and 1,700 clock gates are therefore not timed, while the
-# shift paths between flops still get hold repair here.
-set_false_path -from [get_ports scan_en]
-
 # resets
 set_input_delay {*}$core_clock -max 3.3 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]

@@ -302,10 +302,10 @@ the resets reach every register, so the bound is the shift period.
 
 The flow's SDC is the functional one without case analysis on the test inputs, so the flow also
 times the shift paths between flops at the functional corners and repairs their hold. The
-synchronizer bypass is then also visible, and the reset bound there is the shift period. The test
-inputs' own paths are false paths in the flow, because both are held for the length of a shift or a
-capture and the sign-off modes hold them constant. Left timed, ``scan_en`` would carry a 3.3 ns
-port budget into 14,000 flops and 1,700 clock gates.
+synchronizer bypass is then also visible, and the reset bound there is the shift period.
+``test_mode`` is a false path in the flow, because it is set once for each mode. ``scan_en`` keeps
+its 3.3 ns port budget, so that repair builds it a proper buffer tree. Left untimed, it came out as a
+chain of more than 60 ``sg13g2_buf_1`` cells (``runs/first_full_pass.rst``).
 
 Clock tree
 ----------

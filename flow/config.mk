@@ -80,6 +80,9 @@ export POST_CTS_TCL = $(TMU_FLOW)/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.4
 export HOLD_SLACK_MARGIN = 0.05
 
+# ECO on the routed database
+export CLOCK_LEAF_SPAN = 200
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -2,7 +2,7 @@
 
 REPORTS_MK := $(lastword $(MAKEFILE_LIST))
 REPORTS_DIR ?= build/reports
-REPORT_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/trancoso_tmu/base)
+REPORT_RESULTS ?= $(or $(FINAL_RESULTS),build/flow/results/ihp-sg13g2/trancoso_tmu/eco)
 REPORT_ODB ?= $(REPORT_RESULTS)/6_final.odb
 REPORT_GDS ?= $(REPORT_RESULTS)/6_final.gds
 PORT_SKEW_BAR_PS ?= 300

@@ -1,7 +1,7 @@
 # Netlist simulations of the block's own: scan shift and the workload's latency figures
 
 PDK_ROOT ?= /opt/pdk
-NETLIST ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/ihp-sg13g2/trancoso_tmu/base)/6_final.v
+NETLIST ?= $(or $(FINAL_RESULTS),$(CURDIR)/build/flow/results/ihp-sg13g2/trancoso_tmu/eco)/6_final.v
 NETSIM_WORK = $(CURDIR)/build/netsim-scan
 NETSIM_CORES ?= 4
 NETSIM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

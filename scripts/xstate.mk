@@ -1,7 +1,7 @@
 # Four-state reset check of the final netlist in Icarus Verilog, run from the project root
 
 XSTATE_MK := $(lastword $(MAKEFILE_LIST))
-XSTATE_RESULTS = $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/ihp-sg13g2/trancoso_tmu/base)
+XSTATE_RESULTS = $(or $(FINAL_RESULTS),$(CURDIR)/build/flow/results/ihp-sg13g2/trancoso_tmu/eco)
 XSTATE_NETLIST = $(or $(NETLIST),$(XSTATE_RESULTS)/6_final.v)
 XSTATE_DB ?= $(XSTATE_RESULTS)/6_final.odb
 XSTATE_DIR ?= $(CURDIR)/build/netsim-x

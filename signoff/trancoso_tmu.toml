@@ -6,8 +6,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/trancoso_tmu/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/trancoso_tmu/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/trancoso_tmu/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/trancoso_tmu/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/trancoso_tmu/eco/6_final.gds"
 
 # modes
 
@@ -50,6 +50,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the cfg_clk tree to the clk tree, open while the cfg_clk flop's clock is low"
 
+[[allow]]
+what = "constant_output"
+names = ["m_rec_tdata[60]", "m_rec_tdata[61]", "m_rec_tdata[62]", "m_rec_tdata[63]", "s_cfg_bresp[0]", "s_cfg_rresp[0]"]
+reason = "record bits 63:60 are zero, and the responses are OKAY (0) or SLVERR (2) only, so bit 0 is always 0 (interface, Record and Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_cfg_awaddr[0]", "s_cfg_awaddr[1]", "s_cfg_araddr[0]", "s_cfg_araddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (interface, Registers)"
+
 # resets
 
 [[crossing]]
@@ -58,16 +68,10 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-stage tmu_reset_sync in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
-
 # power and IR drop
 
 # The chip feeds the TopMetal1 stripes from TopMetal2 straps across them, assumed every 200 um for each
-# net (integration notes, Supply). The feed points are the crossings, printed by `make power-sources`
+# net (integration notes, Power). The feed points are the crossings, printed by `make power-sources`
 # (flow/power_sources.tcl) from the floorplan database.
 [power]
 mode = "func"
