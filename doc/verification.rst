@@ -341,8 +341,37 @@ a gate-level run. Outside sign-off the bench is built with a model of the clock 
     build/tb/rtl/Vtmu_tb +test=workload +period_ns=8.333
 
 On the RTL every run passes, and the twelve runs take about 3 s together. The figures are 512, 112
-and 15, and the measured template writes lie 14 or 15 cycles after their feeding reads. The bench has
-not yet been run on a netlist.
+and 15, and the measured template writes lie 14 or 15 cycles after their feeding reads. Sign-off's
+gate-level check passes every run on the synthesized and the routed netlist of the first full pass,
+and ``make netlist-latency`` gives the same three figures on the routed netlist
+(``runs/first_full_pass.rst``).
+
+Netlist checks of our own
+-------------------------
+
+Three short runs on the final netlist cover what sign-off does not simulate. They run in
+``make signoff``, and each has a target that runs it on a spoiled input and must see it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - What it does
+     - Seen to fail on
+   * - ``scan-shift``
+     - traces each chain from ``scan_in[i]`` to ``scan_out[i]`` along the scan inputs, then shifts a
+       pseudo-random pattern through all eight chains in Verilator (shift mode, both clocks in phase)
+       and checks every bit after exactly the traced length
+     - a copy with one scan input moved (the trace) and one with a flop's clock tied low (the shift)
+   * - ``xstate-sim``
+     - Icarus from all-unknown flops: both resets for their minimum length, then idle cycles, register
+       traffic and three cells. Every control output and every SRAM enable must be 0 or 1 at every
+       ``clk`` edge after the release
+     - a copy in which the flop behind ``m_rec_tvalid`` has no reset and holds its unknown state
+   * - ``netlist-latency``
+     - the bench's ``workload`` run on the netlist, with its three figures held to the limits
+     - copies of the run's log with one figure out of its limit or missing
 
 Limits of the bench
 -------------------
@@ -393,3 +422,11 @@ removed from the RTL, because the RTL is not changed to suit the bench.
      - Outside the stream the step counter and cell index are then cleared instead of held. Apart from
        the end-of-stream test, which there can only clear a flag that is already 0, every reader of the
        two is qualified by the stream flag.
+
+The netlist checks have weaknesses of their own:
+
+- A flop whose scan input is the same net as its data input, as where a chain follows a shift
+  register, passes the shift even with its scan enable stuck at 0. The shift cannot see that fault.
+- ``xstate-sim`` releases both resets together from power-up. A reset of one domain in mid-traffic
+  is left to the bench, which is two-state.
+- ``scan-shift`` runs one seed in two states, so an unknown on ``scan_out`` would not be seen.

@@ -93,9 +93,11 @@ foreach driver [dict get [walk_tree [$block findNet clk] 0] drivers] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
     set pins [lmap load $group {sta::find_pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
-    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    # The buffer and its net are named here, because insert_buffer crashes while making up a name.
     incr leaf_buffers
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_leaf_buffer_$leaf_buffers -net_name clock_leaf_net_$leaf_buffers
   }
 }
 puts "ECO: $split_nets clock nets split with $leaf_buffers buffers"

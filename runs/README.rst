@@ -58,9 +58,23 @@ reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
      - not run
      - 93,665
      - 1.62 (64.4% utilization)
-
+   * - first full pass, own clock tree, sign-off run
+     - 6bb7ab4
+     - GDS, whole sign-off run
+     - -2.863 (sign-off, max RC)
+     - -85.67
+     - -0.163 (fast)
+     - 0
+     - 0 (sign-off deck)
+     - 94,374
+     - 1.666 (63.1% utilization)
+ECO_ROW
 Records: ``trial_synthesis.rst`` (cell count and PHASE_RANGE), ``placement.rst`` (floorplan, placed
-timing and the supply-connection fault) and ``clock_tree_probe.rst`` (a first look past placement). The picture ``placement.png`` shows the placed design of
-the last run, cells coloured by unit: framing orange, phase engine red, template projections purple,
-compare and update lanes blue, pass control teal, score yellow, bus pink, macros grey. It is made by
-``flow/layout_picture.py``.
+timing and the supply-connection fault), ``clock_tree_probe.rst`` (a first look past placement) and
+``first_full_pass.rst`` (own clock tree, routing, the whole sign-off run and the ECO that followed).
+The picture ``layout.png`` shows the routed design of the last run, cells coloured by unit: framing
+orange, phase engine red, template projections purple, compare and update lanes blue, pass control
+teal, score yellow, bus pink, macros grey. ``placement.png`` shows the earlier placed design. Both
+are made by ``flow/layout_picture.py``.
+
+RTL freeze: the RTL is frozen at the content of commit f92329c, declared with the first full pass.

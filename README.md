@@ -7,31 +7,52 @@ its projections, flags the pixels that lie too far from the interpolated templat
 by normalized cross-correlation and folds it into the template. It is hardened flat on IHP SG13G2
 at 120 MHz with eight SRAMs, and the chip places four copies.
 
-![Placed design, cells coloured by unit](runs/placement.png)
+![Routed design, cells coloured by unit](runs/layout.png)
 
-The block is **not signed off**. It is placed on its designed floorplan and meets 8.333 ns at the
-slow corner with ideal clocks. The clock tree, routing and the full sign-off run come next.
+The block is **not signed off**. The first full pass (``runs/first_full_pass.rst``) routed it to
+GDS with the project's own clock tree and made the whole sign-off run, which fails on setup,
+hold, slew and capacitance along nets that detailed routing took round the macro lines, and on
+clock-pin slew at one SRAM's capture registers. DRC, LVS, antennas and IR drop pass. Every miss stands
+in `signoff/pending` with its figure. The RTL is frozen (see below).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| core clock | 8.333 ns at slow corner, 5% OCV, 0.25 ns uncertainty | setup WNS +0.658 ns, TNS 0, placed, ideal clocks | placement, f92329c |
-| | | setup WNS -0.097 ns, hold WNS -0.049 ns, after the stock tree, at global route | clock tree probe, f92329c |
-| throughput | one 2,048-pixel cell every 512 cycles | 512 (`bench_cell_interval_cycles`) | bench, f92329c |
-| compare start | exactly 112 cycles after the last beat | 112 | bench, f92329c |
-| template write | at most 16 cycles after its cell-buffer read | 15 | bench, f92329c |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; pass; 29 of 30 and 19 of 20 | `make mutants`, f92329c |
-| size | about 34,000 cells as placed | 85,900 placed (open, see `runs/trial_synthesis.rst`) | placement, f92329c |
-| utilization | 56% at aspect 3:2 | 55.92%, core 2,370.24 x 1,580.04 um | placement, f92329c |
-| pins | pixels west, results east, bus and scan south | as specified (floorplan check) | placement, f92329c |
-| routing layers | signals Metal1 to Metal5, power Metal5 and TopMetal1 | as specified (floorplan check) | placement, f92329c |
-| global route overflow | none | 0 | clock tree probe, f92329c |
-| gate-level bench | every run on synthesized and final netlists | synthesized netlist: all runs pass; final netlist: not built | gatesim probe, f92329c |
-| hold at fast corner, IR drop, DRC, LVS, antennas | sign-off | not run | |
+Figures from the first full pass (flow of 6bb7ab4, RTL of f92329c) unless marked; sign-off at
+the slow corner with maximum RC, the fast corner with minimum RC and 5% OCV.
 
-Open items stand in `signoff/pending`. The block is one flat level, so there is no hierarchy to
-time flat.
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| core clock, setup | 8.333 ns, slow corner | WNS -2.863 ns, TNS -85.67 ns (207 endpoints), func and shift | open |
+| hold, slow and fast corner | 0 ns or more | -0.098 ns slow, -0.163 ns fast (30 and 41 endpoints) | open |
+| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | no miss of their own | met |
+| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | sign-off `sdc` and `constrained` pass | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | 210 slew and 149 capacitance pins over at slow | open |
+| clock-pin slew | 150 ps at typical | 205.8 ps at 29 pins | open |
+| port-register skew | sign-off's bar (within 300 ps of the mean) | pass | met |
+| port-register spread, own check | 300 ps across one port group | `s_pix_*` 609 ps, `m_rec_*` 322 ps at slow (`make port-clocks`) | open |
+| stage slack, cloned registers | table and list from the routed database | 4 of 17 stages negative; no register cloned (`make reports`) | open |
+| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | met |
+| compare start | exactly 112 cycles | 112, RTL and routed netlist | met |
+| template write | at most 16 cycles | 15, RTL and routed netlist | met |
+| bench, coverage, mutants, gate-level | every run; 90%; 26/30, 14/20 | pass; pass; 29/30, 19/20; 24 of 24 gate-level runs | met |
+| equivalence, RTL match | proved | pass | met |
+| size | about 34,000 cells as placed | 94,374 placed (85,900 before the tree) | open |
+| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | 55.92%, core 2,370.24 x 1,580.04 um | met |
+| pins, routing layers | pixels west, results east, bus and scan south; Metal1 to Metal5 | floorplan check 13 of 13 (with `scan_en` timed) | met |
+| TopMetal2 | left to the chip | no shape (`make top-metal2`) | met |
+| static IR drop | 2% per rail | 0.17% VDD, 0.12% VSS at 130 mW | met |
+| DRC | kit deck, no waiver | pass, SRAMs as the kit's black boxes, density not checked by the command | met |
+| LVS, antennas | clean | pass | met |
+| scan | every flop on 8 chains | 1,636 or 1,637 flops a chain, shift passes | met |
+
+The block is one flat level, so there is no hierarchy to time flat.
+
+## RTL freeze
+
+The RTL is frozen at the content of commit f92329c, unchanged since and declared frozen with the
+first full pass. From here an RTL change needs a reason from a report, a review or a failing test.
+The outline that 56% utilization and aspect 3:2 give from it: core 2,370.24 x 1,580.04 um, die
+2,390.40 x 1,602.72 um, die area 3.831 mm2 (`make outline`, first full pass).
 
 ## Layout of the repository
 
@@ -43,7 +64,7 @@ time flat.
 | `tests/` | model checks and the generated cases (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
-| `scripts/` | floorplan and scan target check |
+| `scripts/` | floorplan and scan check, netlist simulations, reports on the routed database |
 | `signoff/` | sign-off configuration, the locked limits and open items |
 | `doc/` | specification, interface, microarchitecture, floorplan and clocking, verification, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
@@ -52,7 +73,8 @@ time flat.
 
 The installed `signoff` command is the project's sign-off. The flow uses OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator and the IHP SG13G2 kit in `$PDK_ROOT`.
-The model and its checks need Python 3 with pytest.
+The model and its checks need Python 3 with pytest. The own netlist checks also use Icarus Verilog
+and KLayout's Python module (`$PYTHON_EXE`).
 
 ## Test command
 
@@ -60,5 +82,16 @@ The model and its checks need Python 3 with pytest.
 
 This runs the model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement, `signoff run --early` on the placed database and the floorplan check.
-`.ci/run` calls it, and took 22 minutes on 8 cores from a fresh clone. Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`,
-`make place`, `make cts`, `make grt`.
+`.ci/run` calls it, and took 22 minutes on 8 cores from a fresh clone. Other targets: `make bench`,
+`make cases`, `make synth-report`, `make outline`, `make place`, `make cts`, `make grt`,
+`make route`, `make finish`, `make eco`, `make layout-picture`, `make power-sources`.
+
+## Sign-off
+
+    make signoff
+
+rebuilds the block from a clean checkout to GDS, runs the ECO stage, then `signoff run
+signoff/trancoso_tmu.toml` and the project's own checks: the floorplan check, `scan-shift`,
+`xstate-sim`, `netlist-latency` and `reports` (stage slack, cloned registers, port clocks,
+TopMetal2). It takes several hours and runs outside CI. Only SIGNOFF PASS from the command, with
+every own check passing, signs the block off.
