@@ -334,8 +334,15 @@ its own across the die, so gates were clocked up to 2.5 ns before their register
    latency on both sides.
 
 The SDC is then read again, so that the port budgets follow the mean arrival, and setup and hold
-are repaired against the propagated clocks with a hold margin of 0.05 ns. The achieved figures are
-in the runs table and in ``runs/first_full_pass.rst``.
+are repaired against the propagated clocks with a hold margin of 0.05 ns. In the first full pass
+the 311 gates became 3,856, the registers' clock arrival at the slow corner lay between 2.73 and
+3.38 ns (5% to 95%: 2.89 to 3.13 ns), the SRAM clock pins led their capture registers by 0.37 to
+0.47 ns and 18 buffers brought ``cfg_clk`` to 3.04 ns against 3.00 ns (``runs/first_full_pass.rst``).
+
+The ECO stage after routing (``flow/eco.tcl``) also gives a buffer to each group of registers on a
+clock leaf that spans more than 200 um (``CLOCK_LEAF_SPAN``). Such leaves reach the capture
+registers that line an SRAM's pin edge, and one of them, 1,027 um long, gave 206 ps of clock-pin
+slew at the typical corner against the 150 ps that sign-off allows.
 
 Scan
 ----
@@ -384,8 +391,14 @@ Running the flow
    make synth-report      cells and area per unit, ties counted after fanout repair
    make floorplan         outline, scan swap, macros, pins, power grid
    make outline           outline and band from the floorplan
-   make place             global placement, scan stitching, repair, detailed placement
+   make place             global placement, scan stitching, gate splitting, repair, detailed placement
    make check-floorplan   the checks above
+   make cts               clock tree, early SRAM clocks, cfg_clk chain, repair
+   make route             global and detailed routing, antenna repair, fill
+   make finish            final report, netlist, SPEF and GDS of the routed database
+   make eco               ECO on the routed database, its final report and GDS
+   make signoff           all of the above, the sign-off command and the project's own checks
 
-Runs go to ``build/flow`` with four threads (``NUM_CORES``). A change to ``flow/config.mk``, a hook
-script or the flow SDC starts the variant again from synthesis.
+Runs go to ``build/flow`` with eight threads (``NUM_CORES``), and results repeat only at the same
+count. A change to ``flow/config.mk``, a hook script or the flow SDC starts the variant again from
+synthesis. The ECO scripts are outside that rule: a change to them reruns the ECO stage alone.

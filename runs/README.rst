@@ -68,7 +68,16 @@ reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
      - 0 (sign-off deck)
      - 94,374
      - 1.666 (63.1% utilization)
-ECO_ROW
+   * - ECO on the routed database, partial sign-off (no DRC)
+     - a666a21 with the ECO of baabd00
+     - GDS, sign-off without DRC
+     - -1.260 (sign-off, max RC)
+     - -2.857
+     - -0.006 (fast)
+     - 0
+     - not run (antenna: 1 net)
+     - 94,675
+     - 1.673
 Records: ``trial_synthesis.rst`` (cell count and PHASE_RANGE), ``placement.rst`` (floorplan, placed
 timing and the supply-connection fault), ``clock_tree_probe.rst`` (a first look past placement) and
 ``first_full_pass.rst`` (own clock tree, routing, the whole sign-off run and the ECO that followed).

@@ -164,3 +164,64 @@ Fixes that followed
   obstruction instead), because the global router already counts Metal4 over the macros as
   blocked. It was taken out again. A second repair after the incremental reroute at global routing
   is the next fix to try.
+
+ECO run
+-------
+
+The fixes were taken through the flow of a666a21 (``scan_en`` timed again, placement and tree
+unchanged in kind) with the ECO stage's clock-leaf buffers named as in baabd00, because
+``insert_buffer`` crashed while making up a name (signal 11 in ``makeNewInstName``). That run also
+carried the Metal4 adjustment, which changed no resource. The ECO split 111 clock leaves with 223
+buffers, resized 55 cells, added 41 buffers for slew, capacitance and fanout, 36 for setup and 77
+for hold, and routed 786 nets again::
+
+    ECO: 111 clock nets split with 223 buffers
+    [INFO RSZ-0038] Inserted 41 buffers in 183 nets.
+    [INFO RSZ-0032] Inserted 77 hold buffers.
+    ECO: 786 nets routed again
+
+.. list-table:: Sign-off figures before and after the ECO (slow corner with maximum RC unless marked)
+   :header-rows: 1
+
+   * - Figure
+     - first full pass (6bb7ab4)
+     - after the ECO
+   * - setup WNS, TNS
+     - -2.863 ns, -85.67 ns (207 endpoints)
+     - -1.260 ns, -2.857 ns (7 endpoints)
+   * - hold WNS
+     - -0.163 ns fast, -0.098 ns slow
+     - -0.006 ns fast (2 endpoints), slow met
+   * - slew and capacitance pins over, slow
+     - 210 and 149
+     - 50 and 80
+   * - clock-pin slew at typical
+     - 205.8 ps (29 pins)
+     - 161.4 ps (30 pins)
+   * - antenna
+     - pass
+     - 1 net, ratio 245.88 against 200 (``mean_frac_write_mask[12]`` on Metal4)
+   * - IR drop VDD, VSS; power
+     - 0.17%, 0.12%; 130 mW
+     - 0.14%, 0.12%; 132 mW
+   * - stage slack (``make stage-slack``)
+     - 4 of 17 stages negative
+     - 1 of 17: s00 at -0.087 ns into ``s00_last``
+   * - port registers, own check
+     - ``s_pix_*`` 609 ps
+     - ``s_pix_*`` 492 ps, ``m_pix_*`` 444 ps
+
+This was a partial run (``--only``, run directory ``build/signoff-eco`` of that checkout) of every
+check that the layout can change, DRC aside, which took over two hours in the whole run. Lock,
+design, size, structure, crossings, equiv, rtl, placement, macros, grid, routing, parasitics,
+corners, exceptions, constrained, sdc, gatesim (24 of 24), power and IR passed. The worst setup
+path is still the indirect read of the SRAMs into ``u_regs/bus_response_data``, 1.26 ns short, and
+the remaining slew and capacitance misses lie on the same detoured nets and the lanes' long outputs.
+``scan-shift``, ``xstate-sim``, ``netlist-latency`` (512, 112, 15) and ``top-metal2`` pass on the
+ECO netlist and GDS. No register is cloned. The SRAM clock pins lead their capture registers by
+0.33 to 0.57 ns.
+
+Left for the next pass: a second repair after the incremental reroute at global routing, so the
+detoured nets are buffered before detailed routing; a second ECO round; the indirect read path,
+which crosses the die twice within one cycle; the clock leaves that the ECO still leaves over
+150 ps; and the one antenna net. DRC was not run on the ECO layout.

@@ -9,41 +9,47 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 
 ![Routed design, cells coloured by unit](runs/layout.png)
 
-The block is **not signed off**. The first full pass (``runs/first_full_pass.rst``) routed it to
-GDS with the project's own clock tree and made the whole sign-off run, which fails on setup,
-hold, slew and capacitance along nets that detailed routing took round the macro lines, and on
-clock-pin slew at one SRAM's capture registers. DRC, LVS, antennas and IR drop pass. Every miss stands
-in `signoff/pending` with its figure. The RTL is frozen (see below).
+The block is **not signed off**. The first full pass (`runs/first_full_pass.rst`) routed it to
+GDS with the project's own clock tree and made the whole sign-off run, which failed on setup, hold,
+slew and capacitance along nets that detailed routing took round the macro lines, and on
+clock-pin slew at the SRAMs' capture registers. A scripted ECO on the routed database then cut the
+setup miss from 2.86 ns to 1.26 ns and most of the rest. Every miss stands in `signoff/pending`
+with its figure. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures from the first full pass (flow of 6bb7ab4, RTL of f92329c) unless marked; sign-off at
-the slow corner with maximum RC, the fast corner with minimum RC and 5% OCV.
+"Whole run" is the whole sign-off run of the first full pass (flow of 6bb7ab4). "ECO" is the
+layout after the ECO stage (flow of a666a21 with the ECO of baabd00), checked by a sign-off run of
+every check that the layout changes, DRC aside. Slow corner with maximum RC, fast corner with
+minimum RC, 5% OCV.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| core clock, setup | 8.333 ns, slow corner | WNS -2.863 ns, TNS -85.67 ns (207 endpoints), func and shift | open |
-| hold, slow and fast corner | 0 ns or more | -0.098 ns slow, -0.163 ns fast (30 and 41 endpoints) | open |
-| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | no miss of their own | met |
-| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | sign-off `sdc` and `constrained` pass | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | 210 slew and 149 capacitance pins over at slow | open |
-| clock-pin slew | 150 ps at typical | 205.8 ps at 29 pins | open |
-| port-register skew | sign-off's bar (within 300 ps of the mean) | pass | met |
-| port-register spread, own check | 300 ps across one port group | `s_pix_*` 609 ps, `m_rec_*` 322 ps at slow (`make port-clocks`) | open |
-| stage slack, cloned registers | table and list from the routed database | 4 of 17 stages negative; no register cloned (`make reports`) | open |
-| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | met |
-| compare start | exactly 112 cycles | 112, RTL and routed netlist | met |
-| template write | at most 16 cycles | 15, RTL and routed netlist | met |
-| bench, coverage, mutants, gate-level | every run; 90%; 26/30, 14/20 | pass; pass; 29/30, 19/20; 24 of 24 gate-level runs | met |
-| equivalence, RTL match | proved | pass | met |
-| size | about 34,000 cells as placed | 94,374 placed (85,900 before the tree) | open |
-| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | 55.92%, core 2,370.24 x 1,580.04 um | met |
-| pins, routing layers | pixels west, results east, bus and scan south; Metal1 to Metal5 | floorplan check 13 of 13 (with `scan_en` timed) | met |
-| TopMetal2 | left to the chip | no shape (`make top-metal2`) | met |
-| static IR drop | 2% per rail | 0.17% VDD, 0.12% VSS at 130 mW | met |
-| DRC | kit deck, no waiver | pass, SRAMs as the kit's black boxes, density not checked by the command | met |
-| LVS, antennas | clean | pass | met |
-| scan | every flop on 8 chains | 1,636 or 1,637 flops a chain, shift passes | met |
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| core clock, setup | 8.333 ns | WNS -1.260 ns, TNS -2.857 ns (7 endpoints) | ECO | open |
+| | | WNS -2.863 ns, TNS -85.67 ns (207 endpoints) | whole run | |
+| hold, slow and fast corner | 0 ns or more | -0.006 ns at fast (2 endpoints), slow met | ECO | open |
+| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | no miss of their own | ECO | met |
+| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc` and `constrained` pass | ECO | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | 50 slew and 80 capacitance pins over at slow | ECO | open |
+| clock-pin slew | 150 ps at typical | 161.4 ps at 30 pins | ECO | open |
+| port-register skew | sign-off's bar | pass | ECO | met |
+| port-register spread, own check | 300 ps across one port group | `s_pix_*` 492 ps, `m_pix_*` 444 ps at slow | ECO | open |
+| stage slack | table from the routed database | 1 of 17 stages negative (s00, -0.087 ns) | ECO | open |
+| cloned registers | list from the routed database | none cloned; broadcast registers listed | ECO | met |
+| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | ECO | met |
+| compare start | exactly 112 cycles | 112, RTL and routed netlist | ECO | met |
+| template write | at most 16 cycles | 15, RTL and routed netlist | ECO | met |
+| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; pass; 29/30, 19/20 | whole run | met |
+| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | ECO | met |
+| size | about 34,000 cells as placed | 94,675 cells, 1.673 mm2 | ECO | open |
+| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | 55.92%, core 2,370.24 x 1,580.04 um | floorplan | met |
+| pins, routing layers | pixels west, results east, bus and scan south; Metal1 to Metal5 | floorplan check 13 of 13 | a666a21 placement | met |
+| TopMetal2 | left to the chip | no shape (`make top-metal2`) | ECO | met |
+| static IR drop | 2% per rail | 0.14% VDD, 0.12% VSS at 132 mW | ECO | met |
+| DRC | kit deck, no waiver | pass (SRAMs as black boxes, density not checked) | whole run | met, not rerun after the ECO |
+| LVS | clean | pass | whole run | see below |
+| antennas | clean | 1 net at ratio 245.88 | ECO | open |
+| scan | every flop on 8 chains | 1,636 or 1,637 flops a chain, shift passes | ECO | met |
 
 The block is one flat level, so there is no hierarchy to time flat.
 
