@@ -214,7 +214,9 @@ for hold, and routed 786 nets again::
 This was a partial run (``--only``, run directory ``build/signoff-eco`` of that checkout) of every
 check that the layout can change, DRC aside, which took over two hours in the whole run. Lock,
 design, size, structure, crossings, equiv, rtl, placement, macros, grid, routing, parasitics,
-corners, exceptions, constrained, sdc, gatesim (24 of 24), power and IR passed. The worst setup
+corners, exceptions, constrained, sdc, gatesim (24 of 24), power, IR and LVS (13 of 13) passed.
+The verdict was SIGNOFF FAIL with antenna, slack, clocks and electrical failed, and goals in error
+only because the bench, whose figures the goals read, was left out of that run. The worst setup
 path is still the indirect read of the SRAMs into ``u_regs/bus_response_data``, 1.26 ns short, and
 the remaining slew and capacitance misses lie on the same detoured nets and the lanes' long outputs.
 ``scan-shift``, ``xstate-sim``, ``netlist-latency`` (512, 112, 15) and ``top-metal2`` pass on the

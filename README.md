@@ -47,7 +47,7 @@ minimum RC, 5% OCV.
 | TopMetal2 | left to the chip | no shape (`make top-metal2`) | ECO | met |
 | static IR drop | 2% per rail | 0.14% VDD, 0.12% VSS at 132 mW | ECO | met |
 | DRC | kit deck, no waiver | pass (SRAMs as black boxes, density not checked) | whole run | met, not rerun after the ECO |
-| LVS | clean | pass | whole run | see below |
+| LVS | clean | pass, 13 of 13 (SRAMs as the kit's black boxes) | ECO | met |
 | antennas | clean | 1 net at ratio 245.88 | ECO | open |
 | scan | every flop on 8 chains | 1,636 or 1,637 flops a chain, shift passes | ECO | met |
 
