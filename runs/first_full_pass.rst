@@ -211,6 +211,38 @@ for hold, and routed 786 nets again::
      - ``s_pix_*`` 609 ps
      - ``s_pix_*`` 492 ps, ``m_pix_*`` 444 ps
 
+.. list-table:: Worst slack by mode and corner, sign-off, ns (whole run / after the ECO)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - func, slow
+     - -2.863 / -1.260
+     - -85.67 / -2.857
+     - -0.098 / +0.074
+   * - func, typical
+     - +1.802 / +2.165
+     - 0 / 0
+     - -0.118 / +0.023
+   * - func, fast
+     - +2.952 / +3.191
+     - 0 / 0
+     - -0.163 / -0.006
+   * - shift, slow
+     - +4.674 / +5.239
+     - 0 / 0
+     - -0.098 / +0.074
+   * - shift, typical
+     - +6.769 / +7.132
+     - 0 / 0
+     - -0.118 / +0.023
+   * - shift, fast
+     - +7.919 / +8.158
+     - 0 / 0
+     - -0.163 / -0.006
+
 This was a partial run (``--only``, run directory ``build/signoff-eco`` of that checkout) of every
 check that the layout can change, DRC aside, which took over two hours in the whole run. Lock,
 design, size, structure, crossings, equiv, rtl, placement, macros, grid, routing, parasitics,
