@@ -88,7 +88,7 @@ and KLayout's Python module (`$PYTHON_EXE`).
 
 This runs the model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement, `signoff run --early` on the placed database and the floorplan check.
-`.ci/run` calls it, and took 22 minutes on 8 cores from a fresh clone. Other targets: `make bench`,
+`.ci/run` calls it, and took 20 minutes on 8 cores from a fresh clone with an empty HOME. Other targets: `make bench`,
 `make cases`, `make synth-report`, `make outline`, `make place`, `make cts`, `make grt`,
 `make route`, `make finish`, `make eco`, `make layout-picture`, `make power-sources`.
 
