@@ -70,6 +70,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TMU_FLOW)/post_global_place.tcl
 export CLOCK_GATE_FANOUT = 5
 export CLOCK_GATE_SPAN = 60
+export POST_RESIZE_TCL = $(TMU_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TMU_FLOW)/supply_connect.tcl
 export SCAN_CHAINS = 8
 
@@ -87,6 +88,14 @@ export HOLD_SLACK_MARGIN = 0.08
 # Detailed routing lengthens some nets beyond their global route, so repair leaves headroom.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# No wire is left longer than this without a buffer. The estimates take the average coupling of a
+# net, but the long bus nets from the logic to the SRAM pins run side by side on Metal5 in the pin
+# channels and couple to a neighbour on each side along their whole length: routed at 1.3 mm from
+# one sg13g2_buf_8, such a net had 0.39 pF against the estimate's 0.23 and broke the SRAM pin limit
+# (0.595 ns at slow). Slew grows with the square of the length, and from those nets a fully coupled
+# wire of 600 um driven by sg13g2_buf_4 stays near 0.3 ns. Repair applies it at placement, after
+# global routing and in the ECO.
+export MAX_WIRE_LENGTH_UM = 600
 
 # Leaves of the tree that span more than this are split, after the tree and again in the ECO
 export CLOCK_LEAF_SPAN = 150

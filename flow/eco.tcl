@@ -55,7 +55,8 @@ global_route -start_incremental
 # clock leaves still spread after routing
 source $::env(TMU_FLOW)/clock_tree_tools.tcl
 split_clock_leaves $::env(CLOCK_LEAF_SPAN) clock_leaf_eco$round
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
