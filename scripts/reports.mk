@@ -17,14 +17,14 @@ REPORT_OPENROAD = openroad -no_init -threads 4 -exit
 REPORT_ENV = REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_DIR=$(abspath $(REPORTS_DIR)) \
   SPEF=$(if $(filter estimate placement,$(SPEF)),$(SPEF),$(abspath $(SPEF))) $(if $(STAGES),STAGES="$(STAGES)")
 
-.PHONY: reports stage-slack cloned-registers port-clocks clock-tree top-metal2 detours detours-grt \
+.PHONY: reports stage-slack cloned-registers port-clocks clock-tree top-metal2 macro-pins detours detours-grt \
   reports-spoiled detours-spoiled
 
 # One after the other, so that a parallel make keeps to four threads, and every report is written
 # even when an earlier one fails.
 reports:
 	status=0; \
-	for target in stage-slack cloned-registers port-clocks clock-tree top-metal2; do \
+	for target in stage-slack cloned-registers port-clocks clock-tree top-metal2 macro-pins; do \
 	  $(MAKE) --no-print-directory -f $(REPORTS_MK) $$target REPORT_RESULTS=$(REPORT_RESULTS) || status=1; \
 	done; \
 	exit $$status
@@ -34,6 +34,11 @@ stage-slack:
 
 cloned-registers:
 	$(REPORT_ENV) $(REPORT_OPENROAD) scripts/cloned_registers.tcl
+
+# slew and driver distance at the SRAM input pins, slow corner
+macro-pins:
+	MAX_WIRE_LENGTH_UM=$$(sed -n 's/^export MAX_WIRE_LENGTH_UM = //p' flow/config.mk) \
+	  $(REPORT_ENV) $(REPORT_OPENROAD) scripts/macro_pins.tcl
 
 # One session per corner and mode, since OpenSTA mixes the delays of corners loaded together.
 PORT_CLOCK_SESSIONS = func_slow func_fast shift_slow shift_fast
