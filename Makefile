@@ -9,7 +9,7 @@ include scripts/xstate.mk
 include scripts/reports.mk
 include scripts/views.mk
 
-.PHONY: all test model-test cases bench mutants early ci signoff signoff-own power-sources
+.PHONY: all test model-test cases bench mutants early ci signoff signoff-own spoiled power-sources
 
 all: ci
 
@@ -40,8 +40,19 @@ test: ci
 # The command first, then the project's own checks of what it does not measure. Every check runs
 # even when an earlier one fails, and any failure fails the target.
 # The run's figures go to runs/signoff.csv (--record), the table of the run record.
-SIGNOFF_OWN = check-floorplan check-floorplan-spoiled scan-shift xstate-sim netlist-latency reports detours \
-  views views-check
+SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency reports detours views views-check \
+  spoiled
+
+# every target in turn, failing at the end if any failed
+run_each = status=0; \
+	for target in $(1); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# Each own check once more on a spoiled input, where it must fail
+SPOILED = check-floorplan-spoiled floorplan-plan-spoiled scan-shift-spoiled xstate-sim-spoiled \
+  netlist-latency-spoiled reports-spoiled detours-spoiled views-check-spoiled
 
 signoff: eco
 	status=0; \
@@ -49,12 +60,11 @@ signoff: eco
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
+spoiled:
+	$(call run_each,$(SPOILED))
+
 signoff-own:
-	status=0; \
-	for target in $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
-	done; \
-	exit $$status
+	$(call run_each,$(SIGNOFF_OWN))
 
 # supply feed points for the [power] table of the sign-off configuration
 power-sources: floorplan

@@ -1,10 +1,11 @@
 Trancoso-TMU design review
 ==========================
 
-The plan was reviewed before any design work by reviewers with no part in it, who worked concrete
-cases through it. A second reading of the plan and the requirements added cases R2-1 to R2-6. Every
-finding below held for the plan, was fixed in the specification, and has a test or a run that covers
-it. Runs are named by their bench plusarg (``+test=NAME``), model checks by their pytest name.
+The plan was reviewed before any design work, with only the requirements and the plan at hand, by
+working concrete cases through it. A second reading of the plan and the requirements added cases
+R2-1 to R2-6. Every finding below held for the plan, was fixed in the specification, and has a test
+or a run that covers it. Runs are named by their bench plusarg (``+test=NAME``), model checks by
+their pytest name.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +160,17 @@ open area under both banks, 1,220 um high and the full width of the core, so the
 sets the floorplan. For DR-11 the crossbar now spans the banks' 2,370 um width (Trancoso-TMU
 floorplan and clocking, Open core), and the stage slack table still covers it. In the edges
 placement of the global-route comparison, the path from the mean capture registers to
-``s03_row*_mean`` kept 5.35 ns of setup slack.
+``s03_row*_mean`` kept 5.35 ns of setup slack, and on the final layout of the closure pass stage s03
+kept 2.437 ns (run record Closure pass, stage slack).
 
 Macro placement review
 ----------------------
 
 The macro placement was changed after the first full pass, from three lines of SRAMs with the odd
 bank across the core to the edges plan of Trancoso-TMU floorplan and clocking (Macros). The new plan
-was read once against the requirements by a reader with no part in it, who measured the placements
-and global routes of both plans from the runs of the run record Macro placement at global route and
-checked the seams between macros on the kit's SRAM layout. Every finding below was fixed in the flow
+was read once against the requirements, apart from its design. The placements and global routes of
+both plans were measured from the runs of the run record Macro placement at global route, and the
+seams between macros were checked on the kit's SRAM layout. Every finding below was fixed in the flow
 or the documents, and the table gives the reason where part of one was left as it is.
 
 .. list-table::
@@ -220,18 +222,18 @@ or the documents, and the table gives the reason where part of one was left as i
        ``make place FLOORPLAN_MACRO_PLAN=edges`` on an existing lines variant reused its floorplan.
      - minor
      - ``FLOORPLAN_MACRO_PLAN = edges`` is set with a plain ``=``, and the macro placement stops with
-       FLW-514 on any value other than ``edges`` or ``lines``, before any macro or pin is placed. A
+       FLW-0514 on any value other than ``edges`` or ``lines``, before any macro or pin is placed. A
        plan given on the command line is still not tracked, so a comparison with the other plan
        must build a variant of its own from synthesis.
      - ``make check-floorplan-spoiled`` (settings that name the other plan fail ``macro_lines``). No
-       target runs the floorplan with a wrong plan name, so the FLW-514 stop has not been seen to
+       target runs the floorplan with a wrong plan name, so the FLW-0514 stop has not been seen to
        fail.
    * - FR-4
      - After the change the floorplan document and DR-8 and DR-11 still described the lines plan
-       (three lines, the lane band, the variance channel). Under the edges plan, template rows T and
-       T+1 of one pixel come from macros 827.04 um apart (integer, same bit) and 1,950.24 um apart
-       (fraction), against about 574 um in the lines plan. The macro table was also wrong for the
-       lines plan. It was shifted by the core origin, listing ``u_mean_even_frac`` at 1,977.12,
+       (three lines, the lane band, the variance channel). Under the edges plan as first placed,
+       template rows T and T+1 of one pixel come from macros 827.04 um apart (integer, same bit) and
+       1,950.24 um apart (fraction), against about 574 um in the lines plan. The macro table was also
+       wrong for the lines plan. It was shifted by the core origin, listing ``u_mean_even_frac`` at 1,977.12,
        1,462.86 where it was placed at 1,960.32, 1,451.52, a box that would end at x 2,397.07
        outside the core edge at 2,380.32. Its ``s_pix_*`` span (242.68 to 1,369.94) differed from
        the pin constraint (242.68 to 1,358.60).
@@ -245,5 +247,6 @@ or the documents, and the table gives the reason where part of one was left as i
 The same reading found the pin capacity, the capture of the SRAM read data at the macro pins, the
 long legs from the banks to the lanes, the power grid over the macros and the spacing between the
 four copies on the chip sound. The edges plan was better than the lines plan on every figure that
-was measured. It is still to be confirmed after detailed routing, which neither plan has had with the
-current flow.
+was measured except the hold buffers after the tree (599 against 469). The closure pass has since
+routed the edges plan with no detouring net (run record Closure pass). The lines plan has not been
+routed with the settings of the comparison.

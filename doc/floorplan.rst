@@ -40,10 +40,11 @@ cell rows and the routing tracks keep one grid from the die origin. ``make outli
 figures again from a fresh floorplan, and ``flow/config.mk`` carries the outline as ``DIE_AREA``
 and ``CORE_AREA``.
 
-Note that the RTL as measured here is about 2.4 times the planned 34,000 cells and 1.5 times the
-planned 8,500 flops, mostly in the pass controller and its lanes, the framing and the template
-projections. The outline moves with it until the RTL is frozen. At the planned 0.78 mm2 of cells
-the same rule gives the plan's core of about 1,990 x 1,327 um.
+Note that the RTL as measured here is about 2.4 times the first estimate of 34,000 cells and 1.5
+times the 8,500 flops first estimated, mostly in the pass controller and its lanes, the framing and
+the template projections (Trancoso-TMU specification, Size). The outline was fixed with the RTL
+freeze. At the first estimate's 0.78 mm2 of cells the same rule would have given a core of about
+1,990 x 1,327 um.
 
 Macros
 ------
@@ -147,7 +148,7 @@ placement with settings that name the lines plan, a macro gap of 500 um and TopM
 routing layer, and passes only when ``macro_lines``, ``macro_placement`` and ``routing_layers`` fail.
 
 The lines plan of the first full pass stays selectable with ``FLOORPLAN_MACRO_PLAN = lines``, and any
-other value stops the floorplan with FLW-514. That plan puts cell buffer 2 in the north-west corner
+other value stops the floorplan with FLW-0514. That plan puts cell buffer 2 in the north-west corner
 and the odd-row bank across the middle of the core, facing the even bank across a 573 um lane band
 (``FLOORPLAN_LANE_BAND``), with an 80 um channel for the variance between the odd macros
 (``FLOORPLAN_VARIANCE_CHANNEL``). There ``macro_lines`` and ``macro_gaps`` measure the band and the
@@ -186,8 +187,9 @@ every other edge that faces logic. Edges on the core boundary get none. No two m
 halo also lies across the gap to the next macro and onto it, where it does nothing. The SRAMs bring
 200 to 400 pins each to their bottom edge on Metal2, and the 40 um lets those nets spread before they
 meet placed cells. The sign-off tool's notes for this kit (``signoff help closing``, ihp-sg13g2 at
-size) report ten SRAMs failing global routing with 20 um halos and passing with 40 um. Note that the
-capture registers of the read data can then be no closer than 40 um to the pins.
+size) report ten stacked SRAMs failing global routing at a halo of 20 um and passing at 40 um on
+a slightly larger core. Note that the capture registers of the read data can then be no closer than
+40 um to the pins.
 
 Pins
 ----
@@ -319,7 +321,8 @@ window. We hold the spread within each port group and clock to 0.5 ns instead, o
 so that the chip can time each bus from one latency and the model's arcs of one bus differ by at most
 that. ``make port-clocks`` checks the spread at the slow and fast corners in both modes. At global
 route of the closure run the spreads at the slow corner were 177 ps (``s_pix_*``), 33 ps
-(``m_pix_*``), 112 ps (``m_rec_*``) and 180 ps (``s_cfg_*``).
+(``m_pix_*``), 112 ps (``m_rec_*``) and 180 ps (``s_cfg_*``), and on its final layout 144, 24, 83
+and 173 ps (run record Closure pass).
 
 The resets are asynchronous inputs. Besides their port budget they get a ``set_max_delay`` with
 ``-ignore_clock_latency`` and no hold check. In ``func`` the bound is one period of the clock they
@@ -347,7 +350,7 @@ times the shift paths between flops at the functional corners and repairs their 
 synchronizer bypass is then also visible, and the reset bound there is the shift period.
 ``test_mode`` is a false path in the flow, because it is set once for each mode. ``scan_en`` keeps
 its 3.3 ns port budget, so that repair builds it a proper buffer tree. Left untimed, it came out as a
-chain of more than 60 ``sg13g2_buf_1`` cells (``runs/first_full_pass.rst``).
+chain of more than 60 ``sg13g2_buf_1`` cells (run record First full pass).
 
 Clock tree
 ----------
@@ -355,7 +358,7 @@ Clock tree
 The ``clk`` tree reaches about 13,000 flops and the SRAMs over a core of 2.4 x 1.6 mm, and about
 9,200 of those flops sit behind 311 clock gates. Built by the stock flow, each gate drove a tree of
 its own across the die, so gates were clocked up to 2.5 ns before their registers and the tree was
-4.7 ns deep (``runs/clock_tree_probe.rst``). We build it in four steps instead.
+4.7 ns deep (run record Clock tree and global route probe). We build it in four steps instead.
 
 1. After global placement, ``flow/clock_gate_split.tcl`` copies every gate until each copy drives at
    most 5 registers lying within 60 um (half perimeter), and puts each copy at the centre of its
@@ -363,7 +366,8 @@ its own across the die, so gates were clocked up to 2.5 ns before their register
    unchanged. The gate (``sg13g2_slgcp_1``, the kit's only size) then drives a few short pins, and
    its output slew stays inside the 150 ps that sign-off allows at the typical corner; with 6
    registers within 80 um, five copies reached 161 ps in the first full pass. Fewer gates with a
-   tree below each cost more area, spread and clock power (``runs/clock_gates.rst``).
+   tree below each cost more area, spread and clock power (run record Clock gates: split copies
+   against gated trees).
 2. ``flow/pre_cts.tcl`` takes the SRAM clock pins off ``clk``, and the tree builder gets only the
    two root nets (``-clk_nets``). Below a gate there is then no tree at all. The builder clusters at
    most 8 sinks for each leaf buffer, because Liberty limits fanout to 8, and puts buffers every
@@ -383,7 +387,7 @@ are repaired against the propagated clocks with a hold margin of 0.08 ns. In the
 311 gates became 4,569, 25 leaves were split with 51 buffers, the SRAM clock pins led their capture
 registers by 0.35 to 0.45 ns and 13 buffers brought ``cfg_clk`` to 2.54 ns against 2.56 ns. On the
 final layout the registers' clock arrival at the slow corner had a mean of 2.458 ns and 240 ps from
-5% to 95%, and the clock-pin slew at typical reached 129 ps (``runs/closure_pass.rst``).
+5% to 95%, and the clock-pin slew at typical reached 129 ps (run record Closure pass).
 
 The ECO stage after routing (``flow/eco.tcl``) splits leaves again where its repairs left them
 spread. In the first full pass, without the split after the tree, a 1,027 um leaf along an SRAM's
@@ -405,8 +409,9 @@ stitched straight into that flop, so its Q still feeds the next stage and nothin
 ends on it. The ``cfg_clk`` flops come first in the chain whose strip holds them. Where that chain passes to
 the ``clk`` tree it goes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) that is
 open while the launching ``cfg_clk`` flop's clock is low, which gives the ``clk`` flop half a
-period of hold margin. At R = 2 the chains hold 1,636 or 1,637 flops each. They can differ
-by more, because a run of flops that feed only each other is never split between chains.
+period of hold margin. The chains held 1,636 or 1,637 flops each in the first full pass and 1,640
+or 1,641 in the closure pass. They can differ by more, because a run of flops that feed only each
+other is never split between chains.
 
 Checks
 ------
@@ -423,6 +428,7 @@ database with the settings of ``flow/config.mk``. It holds the design to the fol
 - no cell inside a macro's halo
 - every pin on its edge and on Metal2 to Metal5
 - supply pins on TopMetal1 only, nothing on TopMetal2, no signal wire above Metal5
+- every cell and macro supply pin connected
 - every flop a scan flop, on one of eight chains from ``scan_in[i]`` to ``scan_out[i]`` within 2% of
   each other, with a lockup latch at every step from ``cfg_clk`` to ``clk`` and no chain ending on a
   flop that feeds only its next stage

@@ -144,12 +144,12 @@ edge, and the configuration bus, clocks, resets and scan sit on the south edge.
      - in
      - 1
      - static
-     - 0 in function. 1 in scan: clock gates open, reset synchronizers bypassed
+     - 0 in function. 1 in scan: reset synchronizers bypassed
    * - ``scan_en``
      - in
      - 1
      - ``clk``
-     - Scan shift enable, 0 in function
+     - Scan shift enable, which also opens every clock gate. 0 in function
    * - ``scan_in``
      - in
      - 8

@@ -283,5 +283,5 @@ reads, its capture register takes the word, and the read stage of ``tmu_memory_a
 (``indirect_read_data``) holds the selected word for one cycle before the response register takes it.
 The capture registers sit at the macros on both sides of the die and the response register sits with
 the bus logic, so without the read stage the selection and the response crossed the die twice in one
-cycle, which missed setup by 1.26 ns at the slow corner in the first full pass. The response still
-comes well within the 8 ``cfg_clk`` cycles that the specification allows.
+cycle, which missed setup by 1.26 ns at the slow corner after the ECO of the first full pass. The
+response still comes well within the 8 ``cfg_clk`` cycles that the specification allows.

@@ -566,12 +566,13 @@ weights, the threshold coefficient and the update shift are registered in every 
 Size
 ----
 
-The block is planned at about 80,000 cells synthesized (74,000 without tie cells), about 95,000 cells
-as placed with the clock tree, hold buffers and the ECO, and 1.47 mm2 of standard cells, at ``R = 2``.
-The first estimate of about 34,000 cells left out the structure that the function needs on this kit:
-exact bilinear interpolation, squarers and the correlation terms cost about 4,500 cells in each compare
-lane because the kit has no full-adder cell, the two projection sets and the working and committed
-template projections hold about 6,300 flops with their read multiplexers, and the pass controller
-holds the data of the fixed write slot and the edge register. The trial synthesis record in runs/
-gives the figures by unit. Nothing is cut or padded to reach a count. The sign-off limits keep
-68,000 cells, twice the first estimate, and hold the synthesized netlist to 1.5 times that.
+At ``R = 2`` the block is planned at about 80,000 cells synthesized (74,000 without tie cells) and about
+95,000 cells as placed with the clock tree, hold buffers and the ECO. Its standard cells took 1.47 mm2
+at placement, before the clock tree (run R = 2, outline re-derived). The first estimate of about 34,000
+cells left out the structure that the function needs on this kit: exact bilinear interpolation, squarers
+and the correlation terms cost about 4,500 cells in each compare lane because the kit has no full-adder
+cell, the two projection sets and the working and committed template projections hold about 6,300 flops
+with their read multiplexers, and the pass controller holds the data of the fixed write slot and the
+edge register. The run record Trial synthesis and PHASE_RANGE gives the figures by unit. Nothing is cut
+or padded to reach a count. The sign-off limits keep 68,000 cells, twice the first estimate, and hold
+the synthesized netlist to 1.5 times that.

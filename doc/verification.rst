@@ -282,9 +282,10 @@ design review.
      - DR-2
      - Writes, Template state and seeding
    * - ``gaps``
-     - random gaps between cells and mixed lengths, commits that wait for the next phase
-     - R2-5
-     - Template state and seeding
+     - random gaps between cells and mixed lengths, commits that wait for the next phase, enable set
+       while the stream is mid-cell and cleared while a cell arrives
+     - R2-5, R2-6
+     - Template state and seeding, Control
    * - ``phase16``, ``phase32``
      - phases of +R and -R on each axis at W = 16 and W = 32, half-pixel fractions and negative
        horizontal phases, clamped rows at the bottom edge
@@ -305,9 +306,9 @@ design review.
      -
      - Update, Control, Phase engine, Template projections
    * - ``geometry``
-     - GEOMETRY written while enabled, then disabled, changed and enabled again, illegal values, enable
-       cleared and set inside a cell
-     - DR-4, R2-6
+     - GEOMETRY written while enabled, then disabled, changed and enabled again, illegal values, a
+       change of width by its byte strobe, and the same geometry written again
+     - DR-4
      - Control
    * - ``axi``
      - every register, unmapped offsets, writes to read-only registers, strobes, MEM_DATA of all three
@@ -330,21 +331,17 @@ design review.
 Running the bench
 -----------------
 
-The package must come before the models and the bench on the command line. The models read and write
-``tmu_tb_pkg`` variables and name no module of the bench, so they can also serve as the macro models of
-a gate-level run. Outside sign-off the bench is built with a model of the clock gate cell
-``sg13g2_slgcp_1`` kept in the build folder::
+``make bench`` builds the bench and runs every case through sign-off
+(``signoff run --only lock,design,bench``), with the logs in ``build/signoff-bench``. The package
+must come before the models and the bench on a compile line. The models read and write
+``tmu_tb_pkg`` variables and name no module of the bench, so they also serve as the macro models of
+a gate-level run.
 
-    verilator --binary --timing -j 4 -Wno-fatal --top-module tmu_tb -Mdir build/tb/rtl \
-        rtl/tmu_pkg.sv rtl/<the other modules> tb/tmu_tb_pkg.sv tb/models/*.sv tb/tmu_tb.sv \
-        build/tb/sg13g2_slgcp_1.sv
-    build/tb/rtl/Vtmu_tb +test=workload +period_ns=8.333
-
-On the RTL every run passes, and the twelve runs take about 3 s together. The figures are 512, 112
-and 15, and the measured template writes lie 14 or 15 cycles after their feeding reads. Sign-off's
-gate-level check passes every run on the synthesized and the routed netlist of the first full pass,
-and ``make netlist-latency`` gives the same three figures on the routed netlist
-(``runs/first_full_pass.rst``).
+On the RTL every run passes (the bench check took 27 s in the closure pass's sign-off run). The
+figures are 512, 112 and 15, and the measured template writes lie 14 or 15 cycles after their
+feeding reads. In the
+closure pass, sign-off's gate-level check passed every run on the synthesized and the routed netlist
+(24 of 24), and ``make netlist-latency`` passed on the routed netlist (run record Closure pass).
 
 Netlist checks of our own
 -------------------------
@@ -372,6 +369,9 @@ Three short runs on the final netlist cover what sign-off does not simulate. The
    * - ``netlist-latency``
      - the bench's ``workload`` run on the netlist, with its three figures held to the limits
      - copies of the run's log with one figure out of its limit or missing
+
+The spoiled runs have the targets ``scan-shift-spoiled``, ``xstate-sim-spoiled`` and
+``netlist-latency-spoiled``. They are not part of ``make signoff``, and no run record shows them yet.
 
 Detours
 ~~~~~~~
@@ -418,11 +418,12 @@ Limits of the bench
 Known weaknesses
 ----------------
 
-The mutant check of sign-off draws 30 mutants over the whole design and 20 more in control logic. On
-the current RTL the bench catches 29 of the first and 19 of the second, and the survivors are the first
-two mutants below. The other two survived an earlier draw. None of the four changes an output under
-any input that the specification allows, so no test can catch them. They are kept here rather than
-removed from the RTL, because the RTL is not changed to suit the bench.
+The mutant check of sign-off draws 30 mutants over the whole design and 20 more in control logic. In
+the closure pass's sign-off run the bench caught 29 of the first and 19 of the second, and the
+survivors were the first two mutants below. The other two survived an earlier draw. None of the
+four changes an output under any input that the specification allows, so no test can catch them.
+They are kept here rather than removed from the RTL, because the RTL is not changed to suit the
+bench.
 
 .. list-table::
    :header-rows: 1

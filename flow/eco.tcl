@@ -1,7 +1,7 @@
 # ECO on the routed database: slew, capacitance, setup and hold against the routed wires
 
-# Detailed routing takes some nets round the macro lines on longer paths than global routing gave
-# them, so their slew and delay are repaired again here, against parasitics extracted from the routed
+# Detailed routing can take nets on longer paths than global routing gave them, and coupling shows
+# only in the routed wires, so slew and delay are repaired again here, against parasitics extracted from the routed
 # wires. Cells that the repair leaves alone keep their places, and only the nets that it changed are
 # routed again, with the global router's settings of the flow.
 # Round 1 starts from the routed database, and each later round from the one before it.

@@ -20,7 +20,7 @@ FLOW_SETTINGS = flow/config.mk constraints/flow.sdc \
 FLOW_STAMP = $(FLOW_RESULTS)/settings.stamp
 
 .PHONY: synth floorplan place cts grt route finish eco synth-report outline check-floorplan \
-  check-floorplan-spoiled layout-picture
+  check-floorplan-spoiled floorplan-plan-spoiled layout-picture
 
 synth floorplan place cts grt route finish: $(FLOW_STAMP)
 	$(ORFS) $@
@@ -58,6 +58,15 @@ check-floorplan-spoiled: place
 	  && grep -q "^FAIL macro_placement" build/spoiled/check_floorplan.log \
 	  && grep -q "^FAIL routing_layers" build/spoiled/check_floorplan.log \
 	  && echo "check-floorplan fails as expected on spoiled settings"
+
+# Macro placement stops on a plan name that it does not know (FLW-0514), in a variant of its own
+floorplan-plan-spoiled:
+	mkdir -p build/spoiled
+	$(MAKE) --no-print-directory floorplan FLOW_VARIANT=spoiled_plan FLOORPLAN_MACRO_PLAN=rows \
+	  > build/spoiled/floorplan_plan.log 2>&1; \
+	status=$$?; tail -n 5 build/spoiled/floorplan_plan.log; \
+	test $$status -ne 0 && grep -q "FLW-0514" build/spoiled/floorplan_plan.log \
+	  && echo "floorplan fails as expected on an unknown macro plan"
 
 # ECO on the routed database
 # It runs in a variant of its own, from the routed database and parasitics extracted at each corner,

@@ -109,12 +109,13 @@ reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
      - 69,802 without buffers and ties
      - 1.694
 
-Records: ``trial_synthesis.rst`` (cell count and PHASE_RANGE), ``placement.rst`` (floorplan, placed
-timing and the supply-connection fault), ``clock_tree_probe.rst`` (a first look past placement) and
-``first_full_pass.rst`` (own clock tree, routing, the whole sign-off run and the ECO that followed),
-``macro_placement.rst`` (the two macro plans at global route), ``clock_gates.rst`` (split gates
-against gated trees) and ``closure_pass.rst`` (the edges plan to GDS and its whole sign-off run, with
-report excerpts in ``closure/``).
+Records, in the order of the runs: Trial synthesis and PHASE_RANGE (cell count and PHASE_RANGE),
+Floorplan and placement (floorplan, placed timing and the supply-connection fault), Clock tree and
+global route probe (a first look past placement), First full pass (own clock tree, routing, the
+whole sign-off run and the ECO that followed), Macro placement at global route (the two macro plans
+at global route), Clock gates: split copies against gated trees, Closure pass (the edges plan to GDS
+and its whole sign-off run, with report excerpts in ``closure/``) and SRAM input pin slew (the cause
+of the closure pass's last miss).
 The picture ``layout.png`` shows the routed design of the last run, cells coloured by unit: framing
 orange, phase engine red, template projections purple, compare and update lanes blue, pass control
 teal, score yellow, bus pink, macros grey. ``placement.png`` shows the earlier placed design, and

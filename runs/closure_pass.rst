@@ -2,7 +2,7 @@ Closure pass
 ============
 
 The block was built again from synthesis with the read stage of the indirect memory read (RTL of
-db82d7d), the macro placement with both mean banks on the north edge (``macro_placement.rst``), wire
+db82d7d), the macro placement with both mean banks on the north edge (run record Macro placement at global route), wire
 parasitics fitted to the kit's extraction, slew and capacitance margins, a second repair after the
 incremental reroutes of global routing, smaller clock-gate copies, clock leaves split after the
 tree, and an ECO in two rounds. The flow is that of 14f6464, run with ``make grt`` and ``make eco``

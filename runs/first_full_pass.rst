@@ -9,9 +9,9 @@ is that of f92329c, unchanged since.
 Clock tree
 ----------
 
-The stock tree of the earlier probe (``clock_tree_probe.rst``) clocked the 311 gates up to 2.5 ns
+The stock tree of the earlier probe (run record Clock tree and global route probe) clocked the 311 gates up to 2.5 ns
 before their registers. With the gates split by location and the tree built on the two root nets
-only (``doc/floorplan.rst``, Clock tree), the same placement gave the first line of the table below
+only (Trancoso-TMU floorplan and clocking, Clock tree), the same placement gave the first line of the table below
 (trial on the f92329c placement, gates split to at most 6 registers). The outliers at 4.4 ns were
 gates that drove a few registers from far away, so the committed script also splits on distance
 (80 um) and moves every gate to its registers. That gave the second line, from the run itself.

@@ -81,8 +81,9 @@ and the phase engine between them.
 Decision and review
 -------------------
 
-We kept the edges plan. A reader with no part in the plan then checked it against the requirements,
-on the same two databases, and found that macros placed edge to edge short each other's word lines:
+We kept the edges plan. It was then checked against the requirements once more, apart from its
+design, on the same two databases, and macros placed edge to edge were found to short each other's
+word lines:
 the SRAMs' Metal3 word lines and their NWell reach both side edges, so two abutted cell buffers merge
 264 word lines across the seam, and 0.05 um between two mean macros breaks the Metal3 and NWell
 spacing. Sign-off's DRC and LVS read the SRAMs as black boxes and would not have seen it. The first

@@ -69,7 +69,7 @@ top-metal2:
 
 # detours
 # Routed length against the pins' box, on the final layout and on the guides of global routing,
-# where most detours round the macro lines already show.
+# where a detour first shows.
 DETOUR_LIMIT ?= 0
 DETOUR_GRT_ODB ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/trancoso_tmu/base)/5_1_grt.odb
 

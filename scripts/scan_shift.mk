@@ -1,4 +1,4 @@
-# Netlist simulations of the block's own: scan shift and the workload's latency figures
+# Netlist simulations: scan shift and the workload's latency figures
 
 PDK_ROOT ?= /opt/pdk
 NETLIST ?= $(or $(FINAL_RESULTS),$(CURDIR)/build/flow/results/ihp-sg13g2/trancoso_tmu/eco)/6_final.v

@@ -22,9 +22,11 @@ class Role:
         self.inputs = {name for name, direction, _ in pins if direction == 'input'}
         functions = {name: group.get('function') for name, direction, group in pins if direction == 'output'}
 
+        # clock gate
         if cell.get('clock_gating_integrated_cell'):
             self.kind = 'clock gate'
             return
+        # flop and latch outputs, inverted or not
         flops = cell.groups('ff')
         latches = cell.groups('latch')
         state = (flops or latches)[0] if flops or latches else None
@@ -39,6 +41,7 @@ class Role:
                     self.outputs[name] = 0
                 elif inverse and text in (inverse, f'({inverse})'):
                     self.outputs[name] = 1
+        # scan flop pins
         if flops:
             scan = {group.get('nextstate_type', '').strip('"'): name for name, _, group in pins}
             if 'scan_in' in scan and 'scan_enable' in scan:
@@ -48,11 +51,13 @@ class Role:
                 self.clock = flops[0].get('clocked_on', '').strip()
             else:
                 self.kind = 'flop'
+        # latch data input
         elif latches:
             data = latches[0].get('data_in', '').strip()
             if directions.get(data) == 'input':
                 self.kind = 'latch'
                 self.input = data
+        # buffer or inverter
         elif len(self.inputs) == 1 and len(functions) == 1:
             name = next(iter(self.inputs))
             output, function = next(iter(functions.items()))
