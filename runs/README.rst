@@ -114,8 +114,8 @@ Floorplan and placement (floorplan, placed timing and the supply-connection faul
 global route probe (a first look past placement), First full pass (own clock tree, routing, the
 whole sign-off run and the ECO that followed), Macro placement at global route (the two macro plans
 at global route), Clock gates: split copies against gated trees, Closure pass (the edges plan to GDS
-and its whole sign-off run, with report excerpts in ``closure/``) and SRAM input pin slew (the cause
-of the closure pass's last miss).
+and its whole sign-off run, with report excerpts in ``closure/``) SRAM input pin slew (the cause
+of the closure pass's last miss) and Spoiled runs of the own checks.
 The picture ``layout.png`` shows the routed design of the last run, cells coloured by unit: framing
 orange, phase engine red, template projections purple, compare and update lanes blue, pass control
 teal, score yellow, bus pink, macros grey. ``placement.png`` shows the earlier placed design, and

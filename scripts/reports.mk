@@ -108,6 +108,7 @@ reports-spoiled:
 	  > $(REPORT_SPOILED)/no_parasitics.log 2>&1; $(call report_expect_failure,$(REPORT_SPOILED)/no_parasitics.log,"no parasitics")
 
 # lane 2's threshold register renamed as if cloned, so the named register is missing
+# The copy keeps the database's time, or the session would refuse the older SPEF first.
 	printf '%s\n' 'read_db $(abspath $(REPORT_ODB))' \
 	  'foreach instance [[ord::get_db_block] getInsts] {' \
 	  '  set name [$$instance getName]' \
@@ -116,6 +117,7 @@ reports-spoiled:
 	  '  }' \
 	  '}' \
 	  'write_db $(abspath $(REPORT_SPOILED))/renamed.odb' | openroad -no_init -threads 4 > $(REPORT_SPOILED)/renamed.log 2>&1
+	touch -r $(REPORT_ODB) $(REPORT_SPOILED)/renamed.odb
 	$(REPORT_SPOILED_ENV) REPORT_ODB=$(abspath $(REPORT_SPOILED))/renamed.odb $(REPORT_OPENROAD) scripts/cloned_registers.tcl \
 	  > $(REPORT_SPOILED)/cloned_registers.log 2>&1; \
 	  $(call report_expect_failure,$(REPORT_SPOILED)/cloned_registers.log,"no register u_pass_control/g_lane.2..u_compare_lane/s08_threshold")
