@@ -15,7 +15,11 @@ set ::clock_tree_built 1
 source $::env(TMU_FLOW_SDC)
 
 # Parasitics come from a session of their own, because extracting them here would drop the router's
-# patches from the database.
+# patches from the database. Placement estimates go in first, so that a net that the repair changes
+# is estimated again rather than taken without wire: with no estimate the resizer falls back to
+# wire-load models (EST-0027) and sized 549 of 606 wire buffers of a trial at sg13g2_buf_1, which
+# left 1.4 to 1.55 ns of slew at the SRAM pins that they drove.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco${round}_$corner.spef
 }

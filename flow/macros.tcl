@@ -1,4 +1,4 @@
-# Macro placement: SRAMs along the core edges (edges) or in three lines (lines), pins facing the logic
+# Macro placement: lines of SRAMs with their pins facing the logic
 
 # ORFS sources hooks inside a procedure, so names shared with the procedures here are global.
 global core row_height site_width macros macro_gap

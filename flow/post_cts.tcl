@@ -106,9 +106,6 @@ foreach entry $macros {
   }
 
   # pick a branch, measure, and correct the estimate of the buffer and wire delay
-  # The branch whose arrival plus the buffer comes nearest the target wins, and near ties go to the
-  # closer branch (0.2 ps per um). A branch already at the fanout limit of 8 is passed over. Within
-  # 80 ps of the target, about half a buffer stage, the search stops, and after four tries at most.
   for {set round 0} {$round < 4} {incr round} {
     set best ""
     set best_cost 1e9

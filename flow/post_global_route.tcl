@@ -1,9 +1,9 @@
 # Second repair after the incremental reroutes
 
 # The stock step repairs against the first global route, and then reroutes the nets that the repair
-# and legalization touched. Some of those nets are rerouted longer than the repair saw them, so
-# slew, capacitance and setup are repaired once more against the routes as they now stand, and
-# wires over MAX_WIRE_LENGTH_UM get a buffer (config.mk).
+# and legalization touched. Some of those nets go round the macro lines, longer than the repair saw
+# them, so slew, capacitance and setup are repaired once more against the routes as they now stand,
+# and wires over MAX_WIRE_LENGTH_UM get a buffer (config.mk).
 proc report_repair_state {when} {
   puts [format "%s: %d slew, %d capacitance, %d fanout violations" $when \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
