@@ -15,14 +15,13 @@ set ::clock_tree_built 1
 source $::env(TMU_FLOW_SDC)
 
 # Parasitics come from a session of their own, because extracting them here would drop the router's
-# patches from the database. Placement estimates go in first, so that a net that the repair changes
-# is estimated again rather than taken without wire: with no estimate the resizer falls back to
-# wire-load models (EST-0027) and sized 549 of 606 wire buffers of a trial at sg13g2_buf_1, which
-# left 1.4 to 1.55 ns of slew at the SRAM pins that they drove.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco${round}_$corner.spef
+# patches from the database.
+proc read_parasitics {round} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco${round}_$corner.spef
+  }
 }
+read_parasitics $round
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -59,6 +58,18 @@ global_route -start_incremental
 # clock leaves still spread after routing
 source $::env(TMU_FLOW)/clock_tree_tools.tcl
 split_clock_leaves $::env(CLOCK_LEAF_SPAN) clock_leaf_eco$round
+
+# Slow inputs make slow outputs: an sg13g2_inv_1 fed at 1.8 ns drove an SRAM write enable 60 um
+# away at 0.68 ns against the macro's 0.595 ns, while every net on the way met the cells' own
+# 2.51 ns. The repair here holds every net to 1 ns (0.8 ns with the margin).
+set_max_transition 1.0 [current_design]
+
+# Placement estimates first and the extracted parasitics over them, so that every net that the
+# repair changes is estimated again. Without an estimate the resizer takes wire-load models
+# (EST-0027), which give a new net no wire: a trial sized most of its wire buffers at
+# sg13g2_buf_1, and the SRAM pins behind them read 1.4 to 1.55 ns.
+estimate_parasitics -placement
+read_parasitics $round
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.05 -verbose

@@ -8,7 +8,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)
 FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's own makefile is not safe under a parallel make (under -j 2 it found no rule for
+# 2_1_floorplan.sdc), so it always runs as one job.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(if $(TMU_RTL),TMU_RTL="$(TMU_RTL)")
@@ -73,7 +75,7 @@ floorplan-plan-spoiled:
 # and ORFS then writes the final views of that variant. FINAL_RESULTS is what sign-off reads.
 ECO_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trancoso_tmu/$(ECO_VARIANT)
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ECO = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
