@@ -413,6 +413,29 @@ period of hold margin. The chains held 1,636 or 1,637 flops each in the first fu
 or 1,641 in the closure pass. They can differ by more, because a run of flops that feed only each
 other is never split between chains.
 
+Repair and the ECO
+------------------
+
+Repair works to 20% below the slew and capacitance limits (``SLEW_MARGIN``, ``CAP_MARGIN``),
+because the estimates before routing take the average wire. The long bus nets from the logic to the
+SRAM pins run side by side on Metal5 in the pin channels, and a net with a neighbour on each side for
+its whole length has up to 2.8 times the capacitance of one without. No wire is therefore left
+longer than 600 um on one buffer (``MAX_WIRE_LENGTH_UM``): at that length even a fully coupled wire
+from ``sg13g2_buf_4`` stays near 0.3 ns at slow, against the SRAM pins' 0.595 ns. The cap applies
+at placement, in the second repair after global routing and in the ECO. In the release run it
+added 625 buffers on 538 long wires at placement and 90 more after global routing (run record
+Release 1.0).
+
+The ECO (``flow/eco.tcl``) runs two rounds on the routed database. Each reads the extracted
+parasitics of the round before, splits clock leaves that spread again, repairs slew, capacitance,
+setup and hold, legalizes only new and resized cells, and reroutes only the nets whose pins changed.
+Two settings there are unusual. The repair runs on placement estimates with the extracted
+parasitics read over them, so that the extracted values hold for every net it leaves alone and a net
+that it changes is estimated rather than taken without wire. It also holds every net to 1 ns,
+because a slow input carries through a small driver: an ``sg13g2_inv_1`` fed at 1.8 ns drove an
+SRAM write enable 60 um away at 0.68 ns, while every net on the way met the cells' own 2.51 ns.
+The run record SRAM input pin slew gives the cases.
+
 Checks
 ------
 

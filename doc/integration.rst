@@ -55,7 +55,7 @@ Power
 
 The block's supply pins are its TopMetal1 stripes, 2.2 um wide and the full height of the outline.
 Each net has a stripe every 75.6 um, VDD and VSS alternate 37.8 um apart, and the first VSS and VDD
-stripes are centred 23.68 um and 61.48 um from the west edge. The LEF of the first full pass has 31
+stripes are centred 23.68 um and 61.48 um from the west edge. The LEF of the release run has 31
 VDD and 32 VSS stripes. Metal1 rails feed the cells from them and Metal5 straps feed the SRAMs, and
 the block has no ring.
 
@@ -67,10 +67,10 @@ VSS (32 x 8). ``make power-sources`` writes them as the sources of the sign-off 
 power table. Straps further apart, or stripes left uncrossed, add drop inside the block, and the block
 must then be analysed again with the chip's straps as sources.
 
-With these sources the block's static drop was 0.101% on VDD and 0.115% on VSS at 132.5 mW (typical
-corner, the testbench's workload), in the whole sign-off run of the closure pass. The
+With these sources the block's static drop was 0.146% on VDD and 0.124% on VSS at 133.4 mW (typical
+corner, the testbench's workload) in the release run's whole sign-off run. The
 specification's 2% per rail covers the chip's grid and the block's together, because the drops add,
-so the chip's grid may drop no more than 2% less the block's figure up to the feed points (1.90% on
+so the chip's grid may drop no more than 2% less the block's figure up to the feed points (1.85% on
 VDD and 1.88% on VSS with these figures).
 
 Over the block the chip's straps must keep the kit's rule TM2.bR (layout rules, TopMetal2). Two
@@ -101,12 +101,12 @@ between the ports still applies.
    ===========  ==========  ============  ==========  ============
    Clock        Slow, mean  Slow, spread  Fast, mean  Fast, spread
    ===========  ==========  ============  ==========  ============
-   ``clk``      2.458       0.240         1.034       0.107
-   ``cfg_clk``  2.494       0.161         1.046       0.059
+   ``clk``      2.449       0.239         1.040       0.104
+   ``cfg_clk``  2.497       0.152         1.047       0.057
    ===========  ==========  ============  ==========  ============
 
-The figures come from the clock-tree report of the closure pass (``make clock-tree`` on its final
-layout with sign-off's extracted parasitics, ``runs/closure/clock_tree.rst``), which gives the late
+The figures come from the clock-tree report of the release run (``make clock-tree`` on its final
+layout with sign-off's extracted parasitics, run record Release 1.0), which gives the late
 arrival of the rising edge at the register clock pins for each mode and corner, with the 5% derate.
 The spread is the 95th less the 5th percentile. The timing models carry each clock pin's insertion
 delay, without derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The chip should
@@ -255,10 +255,11 @@ ports of the netlists, LEF and models, the LEF's pin edges, sides and layers, it
 obstructions, the SDC and SPEF files, and the GDS outline, TopMetal1 and TopMetal2 against the LEF.
 It then times a few ports of each mode (8 in ``func``, 6 in ``shift``), for setup and hold at the
 slow and fast corners, on the block's netlist with its SPEF and on one copy of the models, and the
-slacks must agree within 5 ps. On the final layout of the closure pass it gave 29 of 29 items and 56
-of 56 slacks within 0.6 ps. ``make views-check-spoiled`` requires it to fail on a LEF without one
+slacks must agree within 5 ps. On the final layout of the release run it gave 29 of 29 items and 56
+of 56 slacks within 0.7 ps. ``make views-check-spoiled`` requires it to fail on a LEF without one
 pin and on a model with 50 ps of setup added. Not compared are the netlist against the layout (LVS
 is in sign-off), the SPEF values, the slack at ports other than those probed and the insertion delays.
 
-The views built so far come from the final layout of the closure pass, which misses sign-off on the
-slew at 7 SRAM input pins (README). The hand-off is built by ``make views`` from the release run.
+The hand-off comes from the final layout of release 1.0, which signed off (run record Release 1.0).
+``make signoff`` builds the views after the ECO, and ``make views`` alone rebuilds them from the
+final database.

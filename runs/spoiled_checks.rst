@@ -39,3 +39,7 @@ The first run of ``reports-spoiled`` did not see the renamed register: the renam
 database was newer than the SPEF, so the session stopped on the SPEF's age before it looked for the
 register. The copy now keeps the database's time (commit after b5931ed), and the second run failed
 on the missing register as it must.
+
+In the release run ``make signoff-own`` ran ``make spoiled`` at 0587afa on the release layout, and
+every check, ``check-floorplan-spoiled`` and ``floorplan-plan-spoiled`` included, failed on its
+spoiled input as it must.

@@ -9,51 +9,57 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 
 ![Routed design, cells coloured by unit](runs/layout.png)
 
-The block is **not signed off**. The closure pass (`runs/closure_pass.rst`) took it from
-synthesis to GDS with both mean banks on the north edge, and its whole sign-off run passed 26
-checks, DRC and LVS among them, with setup and hold met in both modes at every corner. One miss
-remains: the slew at 7 SRAM input pins at the slow corner (4 at typical and fast), worst 0.706 ns
-against the macro's 0.595 ns. It stands in `signoff/pending`; two ECO rounds and a trial third round
-with 20% margin left it as it was, and its cause is still to be found. The verdict of that run was SIGNOFF FAIL, also because
-three open items of the first full pass no longer failed; they are removed.
+**Release 1.0 is signed off.** `make signoff`, started from a clean checkout and restarted in it
+after two fixes of the ECO script (run record Release 1.0 in `runs/`), ended with SIGNOFF PASS at
+0587afa: 29 checks passed, DRC with the kit's extra rules and LVS among them, and 5 had nothing to
+judge (frozen, rebuilt, levels, faults, record, each with its reason). Every own check passed
+(floorplan, scan shift, X-state, netlist latency, reports, detours, views and `views-check`), and
+each failed on its spoiled input as it must. `signoff run --release` on the same layout (no open
+item allowed, and the kit's extra DRC rules left out as for every release of over 10,000 cells) also
+gave SIGNOFF PASS, with 30 checks. The layout is the one that the flow of 87a99a8 and the ECO of
+be18e4f built, whose flow inputs equal those of 0587afa. The last open item of the closure pass,
+the slew at 7 SRAM input pins, was cured at its cause (wires of 1.2 to 1.4 mm coupled on both sides
+in the pin channels, and an ECO that sized its new buffers without wire) and is closed.
 
 ## Targets and results
 
-All figures are from the whole sign-off run of the closure pass (flow of 14f6464 with the ECO
-scripts of 6fc5982, RTL of db82d7d), slow corner with maximum RC, fast corner with minimum RC, 5%
-OCV, unless the run column says otherwise.
+All figures are from the release run (run record Release 1.0 in `runs/`): the layout that a clean
+checkout of 0587afa builds, with the whole `signoff run` and the own checks of `make signoff` at
+0587afa. Slow corner with maximum RC, fast corner with minimum RC, 5% OCV.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| core clock, setup | 8.333 ns | WNS +0.495 ns at slow in `func`, TNS 0 | closure | met |
-| hold, slow and fast corner | 0 ns or more | +0.189 ns slow, +0.078 ns fast | closure | met |
-| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | `shift` setup +5.732 ns, hold +0.078 ns | closure | met |
-| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | closure | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | 7 SRAM input pins over in slew at slow (worst 0.706 ns against 0.595), 4 at typical and fast; capacitance and fanout 0 | closure | open |
-| clock-pin slew | 150 ps at typical | 129.1 ps | closure | met |
-| port-register skew | 0.5 ns from the mean (`func`) | 0.215 ns `clk`, 0.086 ns `cfg_clk` | closure | met |
-| port-register spread, own check | 500 ps in one port group (floorplan note) | 144, 24, 83, 173 ps at slow | closure | met |
-| clock insertion, slow / fast | reported | `clk` 2.458 / 1.034 ns mean, 240 / 107 ps spread (5% to 95%) | closure | reported |
-| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.773 ns | closure | met |
-| cloned registers | list from the routed database | none cloned; the per-lane copies hold at least 2.2 ns of slack | closure | met |
-| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing (281 in the first full pass) | closure | met |
-| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | closure | met |
-| compare start | exactly 112 cycles | 112, RTL and routed netlist | closure | met |
-| template write | at most 16 cycles | 15, RTL and routed netlist | closure | met |
-| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8%; 29/30, 19/20 | closure | met |
-| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | closure | met |
-| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 1.694 mm2 | closure | met against the corrected plan |
-| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | 55.98%, die 3.831 mm2 | closure | met |
-| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | closure | met |
-| TopMetal2 | left to the chip | no shape (`make top-metal2`) | closure | met |
-| static IR drop | 2% per rail | 0.101% VDD, 0.115% VSS at 132.5 mW | closure | met |
-| DRC | kit deck, no waiver | pass, 862 rules (SRAMs as black boxes, density not checked) | closure | met |
-| LVS | clean | pass, 0 opens, 0 shorts (SRAMs as black boxes) | closure | met |
-| antennas | clean | 0 nets | closure | met |
-| scan | every flop on 8 chains | 1,640 or 1,641 flops a chain, shift passes | closure | met |
-| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 5 ps | closure | met |
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| core clock, setup | 8.333 ns | WNS +0.613 ns at slow in `func`, TNS 0 | met |
+| hold, slow and fast corner | 0 ns or more | +0.214 ns slow, +0.068 ns fast | met |
+| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | `shift` setup +5.775 ns, hold +0.068 ns | met |
+| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | 0 pins over at every corner in both modes; worst SRAM pin 0.582 ns against 0.595 | met |
+| clock-pin slew | 150 ps at typical | 132.4 ps, 0 of 13,123 pins over | met |
+| port-register skew | 0.5 ns from the mean (`func`) | 0.206 ns `clk`, 0.082 ns `cfg_clk` | met |
+| port-register spread, own check | 500 ps in one port group (floorplan note) | 176, 32, 80, 159 ps at slow | met |
+| clock insertion, slow / fast | reported | `clk` 2.449 / 1.040 ns mean, 239 / 104 ps spread (5% to 95%) | reported |
+| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.725 ns (Stage slack, in `doc/`) | met |
+| cloned registers | list from the routed database | none cloned (Broadcast and cloned registers, in `doc/`) | met |
+| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing (281 in the first full pass) | met |
+| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | met |
+| compare start | exactly 112 cycles | 112, RTL and routed netlist | met |
+| template write | at most 16 cycles | 15, RTL and routed netlist | met |
+| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | met |
+| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | met |
+| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 96,237 placed; 1.716 mm2 of standard cells | met against the corrected plan |
+| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | met |
+| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | met |
+| TopMetal2 | left to the chip | no shape (`make top-metal2`) | met |
+| static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW (typical, workload activity) | met |
+| DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | met |
+| LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | met |
+| antennas | clean | 0 nets | met |
+| scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | met |
+| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | met |
 
-The block is one flat level, so there is no hierarchy to time flat.
+The block is one flat level, so there is no hierarchy to time flat. Sign-off reads the SRAMs as
+black boxes in DRC and LVS, so the 1.92 um seams between them are checked only by the floorplan
+check, and the command does not check density.
 
 ## RTL freeze
 
@@ -77,9 +83,9 @@ The outline that 56% utilization and aspect 3:2 give from it: core 2,370.24 x 1,
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
 | `scripts/` | floorplan and scan check, netlist simulations, reports on the routed database |
-| `signoff/` | sign-off configuration, the locked limits and open items |
-| `doc/` | specification, interface, microarchitecture, floorplan and clocking, verification, design review, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `signoff/` | sign-off configuration and the locked limits (open items go in `signoff/pending`) |
+| `doc/` | specification, interface, microarchitecture, floorplan and clocking, verification, design review, integration notes, and the stage-slack and cloned-register reports of the release run |
+| `runs/` | run table, run records, report excerpts and the layout picture |
 
 ## Tools
 
@@ -94,11 +100,13 @@ and KLayout's Python module (`$PYTHON_EXE`).
 
 This runs the model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement, `signoff run --early` on the placed database, the floorplan check and
-its run on spoiled settings. `.ci/run` calls it, and took 20 minutes on 8 cores from a fresh clone
-with an empty HOME at the first full pass; the closure pass's flow was not timed in CI before this
-landing. Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`,
-`make place`, `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make detours-grt`,
-`make detours`, `make clock-tree`, `make views`, `make views-check`, `make layout-picture`,
+its run on spoiled settings. `.ci/run` calls it with an empty HOME, as two jobs so that the RTL
+checks run while the flow places the block. In one job it took 1,588 s in CI at 7032daa; as two
+jobs it took 20 min 21 s from a fresh clone on this machine at 4 threads a job, beside other runs.
+Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`, `make place`,
+`make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make reports` (stage slack,
+cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `make detours-grt`,
+`make detours`, `make spoiled`, `make views`, `make views-check`, `make layout-picture`,
 `make power-sources`.
 
 ## Sign-off
@@ -107,14 +115,26 @@ landing. Other targets: `make bench`, `make cases`, `make synth-report`, `make o
 
 rebuilds the block from a clean checkout to GDS, runs the two ECO rounds, then `signoff run
 signoff/trancoso_tmu.toml --record` (figures to `runs/signoff.csv`) and the project's own checks
-(`make signoff-own`): the floorplan check and its spoiled run, `scan-shift`, `xstate-sim`,
-`netlist-latency`, `reports` (stage slack, cloned registers, port clocks, clock tree, TopMetal2),
-`detours`, and the hand-off views with `views-check`. On 8 cores the flow to GDS took about 70
-minutes and the ECO about 55 in the closure pass, and the sign-off command 1 h 52 min at `-j 14`,
-most of it DRC. It runs outside CI. Only SIGNOFF PASS from the command, with every own check
-passing, signs the block off. The closure pass did not run it as one command (see its record).
+(`make signoff-own`): the floorplan check, `scan-shift`, `xstate-sim`, `netlist-latency`, `reports`,
+`detours`, the hand-off views with `views-check`, and last `make spoiled`, which runs each own check
+on a spoiled input where it must fail. In the release run on 8 cores the flow to the routed
+database took about 64 minutes, the ECO about 40, the sign-off command 2 h 5 min at make's
+default of 6 jobs (DRC alone 7,483 s) and the own checks about 40 minutes. It runs outside CI. Only
+SIGNOFF PASS from the command, with every own check passing, signs the block off.
 
-The hand-off views (`make views`, into `build/views/`): GDS with the SRAMs merged, LEF abstract,
-Liberty models per mode at the slow and fast corners (with `_min` models of the shortest paths),
-netlists with and without supply pins, SPEF at three corners and standalone SDC per mode. The
-integration notes (`doc/integration.rst`) say how to use them.
+## Hand-off views
+
+`make views` writes them to `build/views/` from the final layout (`make signoff` builds them after
+the ECO). They are built, not committed. The integration notes (Trancoso-TMU integration notes)
+say how to use them. In the release run:
+
+| View | Files | Size |
+|---|---|---|
+| GDS with the SRAM cells merged in | `trancoso_tmu.gds` | 130.5 MB |
+| LEF abstract (pins, obstructions on Metal1 to Metal5, TopMetal1 supply stripes as pins) | `trancoso_tmu.lef` | 52 kB |
+| Verilog netlist, without and with supply pins | `trancoso_tmu.v`, `trancoso_tmu_pg.v` | 22.0 MB, 24.9 MB |
+| SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 104.2 MB each |
+| standalone SDC per mode | `trancoso_tmu_{func,shift}.sdc` | 121 kB each |
+| Liberty models per mode at slow and fast, for max and min analysis | `trancoso_tmu_{func,shift}_{slow,fast}[_min].lib` | 221 to 222 kB each |
+
+`make views-check` held them to one another and to the block's own timing: 29 of 29 items passed, and 56 of 56 slacks at the probed ports agreed within 0.7 ps.
