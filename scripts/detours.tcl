@@ -1,5 +1,7 @@
 # Detours: a signal net detours when its routed length is over twice the half perimeter of its pins' box and over it by more than 100 um
 
+source [file join [file dirname [info script]] repository_path.tcl]
+
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -174,7 +176,7 @@ if {[catch {
 
   # report
   set source [dict get {routed "routed wires" guides "global-routing guides"} $mode]
-  say "Detours in $odb_file, from the $source"
+  say "Detours in [repository_path $odb_file], from the $source"
   say "A net detours when its length is over $ratio_bar times the half perimeter of its pins' box and over it by more than [um $margin_um] um."
   say ""
   say "Signal nets measured: $measured"
@@ -209,7 +211,7 @@ if {[catch {
       puts $stream [join [list $name $pins $unit [um $half_perimeter] [um $length] [format %.2f $ratio] [um $excess]] "\t"]
     }
     close $stream
-    say "Detouring nets written to $tsv_file"
+    say "Detouring nets written to [repository_path $tsv_file]"
   }
 
   set count [llength $rows]

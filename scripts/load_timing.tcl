@@ -1,5 +1,7 @@
 # Timing session on the final database, one corner and one mode
 
+source [file join [file dirname [info script]] repository_path.tcl]
+
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -40,7 +42,7 @@ proc write_report {path text} {
   foreach line [split $text "\n"] {
     puts $line
   }
-  puts "Written to $path"
+  puts "Written to [repository_path $path]"
 }
 
 # Yosys names a flop after its register and bit (s05_fraction_x[0]$_DFF_P_), so the register is the
@@ -144,9 +146,9 @@ if {$spef eq "placement"} {
     fail "$spef_file: $message"
   }
   sta::set_path_divider /
-  set parasitics "extracted, from $spef_file"
+  set parasitics "extracted, from [repository_path $spef_file]"
 }
 
-set session_note "Database $odb_file, $corner corner ($cell_view, SRAMs $macro_view), mode $mode\
+set session_note "Database [repository_path $odb_file], $corner corner ($cell_view, SRAMs $macro_view), mode $mode\
   ([file tail $sdc_file]), propagated clocks, parasitics $parasitics."
 puts $session_note

@@ -25,6 +25,16 @@ def fail(message):
     sys.exit(1)
 
 
+# build/ is usually a link to a cache disk, so its target is mapped back to build/ before the root
+# is stripped.
+def repository_path(path):
+    path = os.path.join(os.path.realpath(os.path.dirname(path)), os.path.basename(path))
+    for prefix, label in ((os.path.realpath(os.path.join(root, "build")), "build"), (os.path.realpath(root), "")):
+        if path.startswith(prefix + os.sep):
+            return os.path.join(label, os.path.relpath(path, prefix))
+    return path
+
+
 def table(header, body):
     widths = [max(len(row[column]) for row in [header] + body) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
@@ -105,7 +115,7 @@ if drawing_index is not None:
 
 # report
 text = ["TopMetal2", "=========", "",
-        f"GDS {gds_file}, top cell {top.name}, layers from the kit's layer map {layer_map}.", "",
+        f"GDS {repository_path(gds_file)}, top cell {top.name}, layers from the kit's layer map {layer_map}.", "",
         table(("Layer and purpose", "GDS layer", "Shapes"), rows), ""]
 if drawing_index is None or metal.is_empty():
     text.append("TM2.bR has nothing to measure, because there is no TopMetal2 drawing.")
@@ -122,7 +132,7 @@ report_file = os.path.join(report_dir, "top_metal2.rst")
 with open(report_file, "w") as stream:
     stream.write(text)
 print(text)
-print(f"Written to {report_file}")
+print(f"Written to {repository_path(report_file)}")
 
 if total or violations:
     fail(f"{total} shapes on TopMetal2, {len(violations)} TM2.bR violations")

@@ -1,6 +1,7 @@
 # Liberty timing model of the block at one corner and in one mode
 
 source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] .. repository_path.tcl]
 
 set mode $::env(VIEWS_MODE)
 set sdc_file $::env(VIEWS_DIR)/trancoso_tmu_$mode.sdc
@@ -94,7 +95,7 @@ set header "Trancoso-TMU timing model, mode $mode, $corner corner ($cell_view, S
 if {$cell_view ne $macro_view} {
   append header "\n   The kit has no SRAM Liberty at -40 C, so the SRAMs inside are timed at -55 C."
 }
-append header "\n   From $::env(VIEWS_ODB), parasitics [file tail $::env(VIEWS_SPEF)], constraints [file tail $sdc_file]"
+append header "\n   From [repository_path $::env(VIEWS_ODB)], parasitics [file tail $::env(VIEWS_SPEF)], constraints [file tail $sdc_file]"
 append header "\n   without set_driving_cell. Delays carry no on-chip-variation derate: the chip applies its own."
 set models [list $library "$header\n   Clock-to-output delays are the longest paths. Read ${library}_min.lib as the min library for hold." $body \
   ${library}_min "$header\n   Clock-to-output delays are the shortest paths, for min analysis (hold) only." [join $min_lines "\n"]]
