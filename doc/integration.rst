@@ -84,17 +84,39 @@ Clocks
 ------
 
 ``clk`` runs at 120 MHz (8.333 ns). ``cfg_clk`` must be ``clk`` divided by 2 outside the block and
-reach its port as that divided clock, with its rising edges aligned with those of ``clk``. The block's
-timing allows at most 0.15 ns of skew between the two ports, in either direction and at every corner,
-and carries it as extra uncertainty on the paths between the two clocks (0.40 ns for setup and
-0.20 ns for hold, against 0.25 and 0.05 ns elsewhere). The timing models show only port arcs and not
-the paths between the clocks inside, so a chip timing run cannot see a violation of this limit. It
-must be met and checked on the chip's tree, from the divider to both ports. Inside the block the
-``cfg_clk`` tree is padded until its mean arrival matches that of ``clk`` to within half a buffer, so
-the chip has only the two ports to balance.
+reach its port as that divided clock, with its rising edges aligned with those of ``clk``.
+
+The configuration bus passes each transfer between the two clocks by a toggle handshake without
+synchronizers (Trancoso-TMU specification, Configuration bus), so the paths between the domains are
+timed as ordinary synchronous paths. For that the ``func`` constraints declare ``cfg_clk`` as a clock
+generated from ``clk`` and divided by 2. Every rising edge of ``cfg_clk`` then falls on a rising edge
+of ``clk``, and a path from either clock to the other gets one ``clk`` period for setup. The
+generated clock is declared at the block's own ``cfg_clk`` port, because the divider is on the chip
+and the block has no pin where the divided clock is made.
+
+The block's timing allows at most 0.15 ns of skew between the two ports, in either direction and at
+every corner, and carries it as extra uncertainty on the paths between the two clocks (0.40 ns for
+setup and 0.20 ns for hold, against 0.25 and 0.05 ns elsewhere). Every OpenSTA session that reads
+the ``func`` constraints on the block, sign-off and the timing models included, gives this warning:
+
+.. code-block:: text
+
+   [WARNING STA-1062] generated clock cfg_clk source pin cfg_clk missing paths from master clock clk.
+
+It says that no path inside the block leads from the ``clk`` port to the ``cfg_clk`` port, which is
+expected with the divider outside. OpenSTA then cannot trace the source latency of ``cfg_clk`` back
+to ``clk``, and takes it from the ``cfg_clk`` port instead, as if the edge reached both ports at the
+same time. The divider and the chip's two branches up to the ports are therefore not in the block's
+timing, and the extra uncertainty is its only allowance for them. The timing models show only
+port arcs and not the paths between the clocks inside, so a chip timing run cannot see a violation
+of this limit either. The chip's clock tree must deliver the two clocks with their rising edges
+within 0.15 ns of each other at the ports, and this must be checked on the chip's tree, from the
+divider to both ports. Inside the block the ``cfg_clk`` tree is padded until its mean arrival matches
+that of ``clk`` to within half a buffer, so the chip has only the two ports to balance.
 
 In scan shift both ports carry the same 50 MHz tester clock (20 ns) in phase, and the 0.15 ns limit
-between the ports still applies.
+between the ports still applies. The ``shift`` constraints declare the two as separate clocks of the
+same period, so the warning does not appear there.
 
 .. table:: Insertion delay at the register clock pins, ``func`` mode, ns
 
