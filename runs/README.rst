@@ -128,6 +128,16 @@ reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
      - 0 (sign-off deck with extra rules)
      - 69,802 without buffers and ties
      - 1.716
+   * - release 1.0 rerun, one uninterrupted ``make signoff``
+     - 88469c5, clean checkout
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.613 (sign-off, max RC)
+     - 0
+     - +0.068 (fast)
+     - not recorded
+     - 0 (sign-off deck with extra rules)
+     - 74,170 synthesized
+     - 1.716
 
 Records, in the order of the runs: Trial synthesis and PHASE_RANGE (cell count and PHASE_RANGE),
 Floorplan and placement (floorplan, placed timing and the supply-connection fault), Clock tree and
@@ -135,8 +145,9 @@ global route probe (a first look past placement), First full pass (own clock tre
 whole sign-off run and the ECO that followed), Macro placement at global route (the two macro plans
 at global route), Clock gates: split copies against gated trees, Closure pass (the edges plan to GDS
 and its whole sign-off run, with report excerpts in ``closure/``) SRAM input pin slew (the cause
-of the closure pass's last miss), Spoiled runs of the own checks and Release 1.0 (the clean-checkout
-run that signs the block off, with report excerpts in ``release/``).
+of the closure pass's last miss), Spoiled runs of the own checks, Release 1.0 (the clean-checkout
+run that signs the block off, with report excerpts in ``release/``) and Release 1.0 rerun (the same
+release as one uninterrupted ``make signoff`` of 88469c5).
 The picture ``layout.png`` shows the routed design of the last run, cells coloured by unit: framing
 orange, phase engine red, template projections purple, compare and update lanes blue, pass control
 teal, score yellow, bus pink, macros grey. ``placement.png`` shows the earlier placed design, and

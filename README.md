@@ -9,10 +9,11 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 
 ![Routed design, cells coloured by unit](runs/layout.png)
 
-**Release 1.0 is signed off.** `make signoff`, started from a clean checkout and restarted in it
-after two fixes of the ECO script (run record Release 1.0 in `runs/`), ended with SIGNOFF PASS at
-0587afa: 29 checks passed, DRC with the kit's extra rules and LVS among them, and 5 had nothing to
-judge (frozen, rebuilt, levels, faults, record, each with its reason). Every own check passed
+**Release 1.0 is signed off.** `make signoff`, run once without a break from a clean checkout of
+88469c5 (run record Release 1.0 rerun in `runs/`), ended with SIGNOFF PASS and the figures of the
+release run at 0587afa (run record Release 1.0): 29 checks passed, DRC with the kit's extra rules
+and LVS among them, and 5 had nothing to judge (frozen, rebuilt, levels, faults, record, each with
+its reason). Every own check passed
 (floorplan, scan shift, X-state, netlist latency, reports, detours, views and `views-check`), and
 each failed on its spoiled input as it must. `signoff run --release` on the same layout (no open
 item allowed, and the kit's extra DRC rules left out as for every release of over 10,000 cells) also
