@@ -61,6 +61,8 @@ export FLOORPLAN_SIDE_HALO = 10
 export MAKE_TRACKS = $(TMU_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(TMU_FLOW)/fastroute.tcl
 export IO_CONSTRAINTS = $(TMU_FLOW)/pins.tcl
+# placed orders the pins within their spans by the placement, fixed reads release 1.0's pins back
+export PIN_PLACEMENT ?= placed
 export POST_FLOORPLAN_TCL = $(TMU_FLOW)/floorplan.tcl
 export PDN_TCL = $(TMU_FLOW)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(TMU_FLOW)/parasitics.tcl

@@ -7,6 +7,47 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(FLOORPLAN_PIN_HALO)
 
+# fixed pins of release 1.0
+# With PIN_PLACEMENT=fixed every signal pin is placed as a fixed shape exactly where release 1.0 has
+# it, and no pin constraint is set. The pin placer then has nothing left to place, so a change of the
+# netlist or of the placement cannot move a pin.
+if {$::env(PIN_PLACEMENT) eq "fixed"} {
+  source $::env(TMU_FLOW)/release_pins.tcl
+
+  set die [$block getDieArea]
+  set outline {}
+  foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    lappend outline [expr {double($value) / $dbu}]
+  }
+  foreach value $outline released $release_die_area {
+    if {abs($value - $released) > 0.5 / $dbu} {
+      utl::error FLW 525 "pins: die area $outline differs from release 1.0's $release_die_area"
+    }
+  }
+
+  # place_pin leaves a pin FIRM, which is OpenDB's name for DEF's FIXED and which place_pins skips.
+  set fixed 0
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getFirstPinPlacementStatus] eq "FIRM"} {
+      incr fixed
+    } else {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced]} {
+    utl::error FLW 526 "pins: no fixed place in release 1.0 for [llength $unplaced] ports: $unplaced"
+  }
+
+  utl::info FLW 527 "pins: $fixed signal pins fixed as in release 1.0"
+  return
+} elseif {$::env(PIN_PLACEMENT) ne "placed"} {
+  utl::error FLW 528 "pins: PIN_PLACEMENT must be placed or fixed, not $::env(PIN_PLACEMENT)"
+}
+
 proc macro_box {wrapper} {
   set inst [[ord::get_db_block] findInst $wrapper/u_macro]
   if {$inst eq "NULL" || ![$inst isPlaced]} {
