@@ -168,14 +168,17 @@ close $stream
 set scene [sta::cmd_scene]
 set table [open $out/instances.tsv w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set instance_total 0.0
 foreach instance [sta::network_leaf_instances] {
   set cell [get_property $instance ref_name]
-  puts $table [join [list [plain [get_full_name $instance]] $cell {*}[sta::instance_power $instance $scene]] "\t"]
+  set power [sta::instance_power $instance $scene]
+  set instance_total [expr {$instance_total + [lindex $power 3]}]
+  puts $table [join [list [plain [get_full_name $instance]] $cell {*}$power] "\t"]
 }
 close $table
 
 # summary
-report_power > $out/report_power.txt
+report_power -digits 4 > $out/report_power.txt
 set stream [open $out/report_power.txt]
 set report [read $stream]
 close $stream
@@ -188,6 +191,7 @@ set summary [list \
   "" \
   [string trimright $report] \
   "" \
+  [format "total of the instance table: %.3f mW" [expr {1e3 * $instance_total}]] \
   [format "pins with activity: %d of %d connected pins (%.2f%%)" $covered $pins [expr {100 * $pin_share}]] \
   [format "clock pins with activity: %d of %d (%.2f%%)" $clock_covered $clock_pins [expr {100 * $clock_share}]]]
 set stream [open $out/summary.txt w]
