@@ -49,10 +49,14 @@ activity=${POWER_ACTIVITY:+$(realpath -m "$POWER_ACTIVITY")}
 if [[ -z $activity ]]; then
   rm -rf "$folder/obj" "$folder"/*.log "$folder"/*.tsv "$folder"/*.txt "$folder"/*.v "$folder"/*.sv "$folder"/*.saif
 
-  # netlist
-  POWER_ODB=$database POWER_NETLIST=$folder/netlist.v \
-    openroad -no_init -threads "$cores" -exit "$here/write_netlist.tcl" > "$folder/netlist.log" 2>&1 \
-    || { tail -n 20 "$folder/netlist.log"; fail "no netlist from $database"; }
+  # netlist, or a copy of a given one
+  if [[ -n ${POWER_VERILOG:-} ]]; then
+    cp "$POWER_VERILOG" "$folder/netlist.v" || fail "no netlist $POWER_VERILOG"
+  else
+    POWER_ODB=$database POWER_NETLIST=$folder/netlist.v \
+      openroad -no_init -threads "$cores" -exit "$here/write_netlist.tcl" > "$folder/netlist.log" 2>&1 \
+      || { tail -n 20 "$folder/netlist.log"; fail "no netlist from $database"; }
+  fi
   [[ -s $folder/netlist.v ]] || fail "no netlist from $database"
   step_done netlist
 

@@ -64,9 +64,14 @@ fails on any error of the power session and on any warning that a name was not f
 95% of the connected pins must get activity, and 95% of the clock pins on their own (pins that
 OpenSTA finds in a clock network).
 
-`make power-estimate-spoiled`, with the same `POWER_ODB` and `POWER_OUT` as a finished run, takes
-the nets in `clock_nets.txt` out of its activity and runs the power session again. It passes only
-if that run fails on the coverage of the clock pins.
+`make power-estimate-spoiled`, with the same `POWER_ODB` and `POWER_OUT` as a finished run, runs
+the estimate twice on spoiled copies of that run's inputs, and passes only if each fails for its
+own reason. The first takes the nets in `clock_nets.txt` out of the activity, so the clock pins'
+coverage drops to 0%. The second turns every `sg13g2_nand2_1` of the netlist into `sg13g2_nor2_1`
+(a netlist can be given in `POWER_VERILOG` instead of being written from the database), so the
+workload ends with BENCH FAIL. On the clock-tree database it took 3 min 21 s and failed as it must,
+with `clock pins with activity: 0 of 27866 (0.00%)` and then
+`POWER FAIL the workload run did not end with BENCH PASS`.
 
 ## Release 1.0
 
