@@ -8,6 +8,9 @@ include scripts/scan_shift.mk
 include scripts/xstate.mk
 include scripts/reports.mk
 include scripts/views.mk
+include scripts/pins.mk
+include scripts/power_estimate.mk
+include scripts/power_report.mk
 
 .PHONY: all test model-test cases bench mutants early ci signoff signoff-own spoiled power-sources
 

@@ -136,7 +136,7 @@ proc split_clock_leaves {span_um prefix} {
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
       set pins [lmap load $group {tree_pin [lindex $load 0]}]
       incr buffers
-      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(CLOCK_LEAF_BUFFER) \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${prefix}_buffer_$buffers -net_name ${prefix}_net_$buffers
     }

@@ -72,6 +72,10 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TMU_FLOW)/post_global_place.tcl
 export CLOCK_GATE_FANOUT = 5
 export CLOCK_GATE_SPAN = 60
+export CLOCK_GATE_TREE ?=
+export CLOCK_GATE_BUFFER ?= sg13g2_buf_2
+export CLOCK_GATE_TREE_SPAN ?= 200
+export CLOCK_GATE_DIRECT ?=
 export POST_RESIZE_TCL = $(TMU_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TMU_FLOW)/supply_connect.tcl
 export SCAN_CHAINS = 8
@@ -87,6 +91,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TMU_FLOW)/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.4
 export HOLD_SLACK_MARGIN = 0.08
+export ECO_SETUP_MARGIN ?= 0.05
 # Detailed routing lengthens some nets beyond their global route, so repair leaves headroom.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -101,6 +106,7 @@ export MAX_WIRE_LENGTH_UM = 600
 
 # Leaves of the tree that span more than this are split, after the tree and again in the ECO
 export CLOCK_LEAF_SPAN = 150
+export CLOCK_LEAF_BUFFER ?= sg13g2_buf_8
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
@@ -110,3 +116,27 @@ export POST_GLOBAL_ROUTE_TCL = $(TMU_FLOW)/post_global_route.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# release 1.1
+# The clock plan for power. FLOW_RELEASE = 1.0 builds the released design; 1.1 reads the pins of
+# release 1.0 back as fixed, gives each split gate a small tree of its own, clusters the gates eight
+# to a leaf and sizes the tree's leaves at sg13g2_buf_4 with repeaters every 200 um, and repairs
+# setup to the margin of release 1.0. The run records in runs/ give the figures behind each setting.
+FLOW_RELEASE ?= 1.0
+ifeq ($(FLOW_RELEASE),1.1)
+export PIN_PLACEMENT = fixed
+export CLOCK_GATE_TREE = 1
+# The enable of the pixel accept gate comes from s_pix_tvalid through the 3.3 ns input budget and
+# cannot give up the depth of a gate tree in its gating check.
+export CLOCK_GATE_DIRECT = u_framing/u_accept_gate/u_cell
+export CTS_ARGS = -clk_nets {clk cfg_clk} -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -balance_levels -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_4 -root_buf sg13g2_buf_16 -repair_clock_nets
+export CLOCK_LEAF_BUFFER = sg13g2_buf_4
+export SETUP_SLACK_MARGIN = 0.7
+export ECO_SETUP_MARGIN = 0.7
+export ECO_MACRO_PIN_SLEW = 0.45
+else ifneq ($(FLOW_RELEASE),1.0)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), 1.0 or 1.1 wanted)
+endif

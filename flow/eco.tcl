@@ -72,7 +72,54 @@ estimate_parasitics -placement
 read_parasitics $round
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
+
+# SRAM input pins
+# The repair judges slew at the driver, and a long wire from an sg13g2_buf_2 to an SRAM pin ends
+# slower than it starts: release 1.0 left such pins at 0.582 ns against the macro's 0.595 ns. With
+# ECO_MACRO_PIN_SLEW set, every buffer or inverter that drives an SRAM input pin slower than that
+# (ns, at the slow corner) is sized up one step at a time.
+if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""} {
+  set next_size {1 2 2 4 4 8 8 16}
+  for {set step 0} {$step < 3} {incr step} {
+    set resized 0
+    set slow_pins 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew <= $::env(ECO_MACRO_PIN_SLEW)} {
+          continue
+        }
+        incr slow_pins
+        foreach term [$net getITerms] {
+          if {[$term getIoType] ne "OUTPUT"} {
+            continue
+          }
+          set driver [$term getInst]
+          if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size] && $size < 16} {
+            set master sg13g2_${kind}_[dict get $next_size $size]
+            if {[[$driver getMaster] getName] ne $master} {
+              replace_cell [get_cells [$driver getName]] $master
+              incr resized
+            }
+          }
+        }
+      }
+    }
+    puts "SRAM input pins over $::env(ECO_MACRO_PIN_SLEW) ns: $slow_pins, $resized drivers sized up"
+    if {!$resized} {
+      break
+    }
+  }
+}
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # New and resized cells are legalized, and every other cell stays where it is.

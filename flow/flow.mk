@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
+FLOW_RELEASE ?= 1.0
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)
@@ -20,6 +21,13 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 FLOW_SETTINGS = flow/config.mk constraints/flow.sdc \
   $(filter-out flow/synth_report.tcl flow/outline.tcl flow/power_sources.tcl flow/eco.tcl flow/eco_parasitics.tcl,$(wildcard flow/*.tcl))
 FLOW_STAMP = $(FLOW_RESULTS)/settings.stamp
+
+# The release's settings are make variables, so the stamp also follows a record of the release that
+# built the variant, rewritten only when it changes.
+FLOW_RELEASE_RECORD = $(FLOW_RESULTS)/flow_release.txt
+$(shell mkdir -p $(FLOW_RESULTS) && { test "$$(cat $(FLOW_RELEASE_RECORD) 2>/dev/null)" = "$(FLOW_RELEASE)" \
+  || echo "$(FLOW_RELEASE)" > $(FLOW_RELEASE_RECORD); })
+FLOW_SETTINGS += $(FLOW_RELEASE_RECORD)
 
 .PHONY: synth floorplan place cts grt route finish eco synth-report outline check-floorplan \
   check-floorplan-spoiled floorplan-plan-spoiled layout-picture
