@@ -79,10 +79,10 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SL
 # ECO_MACRO_PIN_SLEW set, every buffer or inverter that drives an SRAM input pin slower than that
 # (ns, at the slow corner) is sized up one step at a time.
 if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""} {
-  set next_size {1 2 2 4 4 8 8 16}
   for {set step 0} {$step < 3} {incr step} {
     set resized 0
     set slow_pins 0
+    set sized [dict create]
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isBlock]} {
         continue
@@ -102,8 +102,12 @@ if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""}
             continue
           }
           set driver [$term getInst]
+          if {[dict exists $sized [$driver getName]]} {
+            continue
+          }
+          dict set sized [$driver getName] 1
           if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size] && $size < 16} {
-            set master sg13g2_${kind}_[dict get $next_size $size]
+            set master sg13g2_${kind}_[dict get {1 2 2 4 4 8 8 16} $size]
             if {[[$driver getMaster] getName] ne $master} {
               replace_cell [get_cells [$driver getName]] $master
               incr resized
@@ -117,6 +121,33 @@ if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""}
       break
     }
   }
+}
+
+# Clock leaves
+# The tree is sized on estimates, and routing adds load. With ECO_CLOCK_PIN_SLEW set, every clock
+# buffer that drives a register clock pin slower than that (ns, at the slow corner) is sized up one
+# step, ahead of the timing repair that follows any shift of its arrival.
+if {[info exists ::env(ECO_CLOCK_PIN_SLEW)] && $::env(ECO_CLOCK_PIN_SLEW) ne ""} {
+  set slow_pins 0
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_PIN_SLEW)} {
+      continue
+    }
+    incr slow_pins
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  set resized 0
+  dict for {name cell} $drivers {
+    if {[regexp {^sg13g2_buf_(\d+)$} [get_property $cell ref_name] -> size] && $size < 16} {
+      replace_cell $cell sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $size]
+      incr resized
+    }
+  }
+  puts "Register clock pins over $::env(ECO_CLOCK_PIN_SLEW) ns: $slow_pins, $resized clock buffers sized up"
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
