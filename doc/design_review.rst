@@ -250,3 +250,59 @@ four copies on the chip sound. The edges plan was better than the lines plan on 
 was measured except the hold buffers after the tree (599 against 469). The closure pass has since
 routed the edges plan with no detouring net (run record Closure pass). The lines plan has not been
 routed with the settings of the comparison.
+
+Power plan review
+-----------------
+
+The plan for release 1.1 cuts the power of the clock network and the registers at the same targets,
+outline and pins as release 1.0. It was read once against the requirements before the runs, and the
+table gives each case with the run or check that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Power judged with release 1.0's activity or at the slow corner. Every candidate renames tree
+       buffers, gate copies and hold buffers, and a clock pin without activity is taken to toggle in
+       every cycle. A candidate at 30 mW at slow is about 37 mW at typical.
+     - serious
+     - Each candidate's own netlist, written from its database, runs the workload of the testbench,
+       and power is read at the typical corner with that activity. The estimate fails under 95% of
+       pins or of clock pins with activity.
+     - ``make power-estimate`` (100% of pins in every run of the record Clock power candidates),
+       ``make power-estimate-spoiled``
+   * - P-2
+     - A netlist or RTL change moves the pins within their spans, because pin placement orders them
+       by the global placement, and the chip routes between neighbouring copies to them.
+     - serious
+     - ``FLOW_RELEASE=1.1`` reads release 1.0's pins back as fixed (``PIN_PLACEMENT=fixed``) instead of
+       placing them.
+     - ``make lef-pins-check`` on the views of the routed design, ``make lef-pins-check-spoiled``; a
+       placed variant with a changed gate setting kept every pin shape
+   * - P-3
+     - A gate that drives more than 5 registers directly passes neither the 150 ps clock-pin slew
+       (``sg13g2_slgcp_1`` reaches it near 35 fF) nor, past 8, the fanout limit, which binds clocks too.
+     - serious
+     - A gate drives its registers directly only for up to 5 within 60 um. A larger gate drives
+       ``sg13g2_buf_2`` leaves of up to 8 registers, and each gate copy drives up to 8 leaves.
+     - sign-off's clocks and electrical checks on the routed design
+   * - P-4
+     - Sizing recovery after closure removes wire-length, hold or SRAM-driver buffers and brings back
+       the SRAM pin slew and the hold misses at fast.
+     - serious
+     - Recovery only downsizes, runs before the ECO's last round so that a repair follows it, and
+       leaves hold and delay cells, wire buffers, clock cells and the SRAM input drivers alone.
+     - run record Sizing recovery (measured on the clock-tree database only)
+   * - P-5
+     - Clock buffers sized to 150 ps on the estimates exceed it once routing adds its load.
+     - moderate
+     - The tree is sized to 120 ps at typical on the estimates (104 ps in the candidate taken), and the
+       ECO sizes up any clock buffer whose register clock pins read over 0.21 ns at slow on the
+       extracted wires (``ECO_CLOCK_PIN_SLEW``).
+     - run record Clock power candidates; sign-off's clock-pin slew on the routed design
