@@ -44,7 +44,7 @@ test: ci
 # even when an earlier one fails, and any failure fails the target.
 # The run's figures go to runs/signoff.csv (--record), the table of the run record.
 SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency reports detours views views-check \
-  spoiled
+  lef-pins-check power-report spoiled
 
 # every target in turn, failing at the end if any failed
 run_each = status=0; \
@@ -55,7 +55,8 @@ run_each = status=0; \
 
 # Each own check once more on a spoiled input, where it must fail
 SPOILED = check-floorplan-spoiled floorplan-plan-spoiled scan-shift-spoiled xstate-sim-spoiled \
-  netlist-latency-spoiled reports-spoiled detours-spoiled views-check-spoiled
+  netlist-latency-spoiled reports-spoiled detours-spoiled views-check-spoiled lef-pins-check-spoiled \
+  power-report-spoiled
 
 signoff: eco
 	status=0; \
