@@ -1,4 +1,4 @@
-# Layout picture of a placed or routed database, cells coloured by unit, macros in grey.
+# Layout picture of a placed or routed database, cells coloured by unit, macros in grey, with a legend.
 # Run as: openroad -python -no_init flow/layout_picture.py DATABASE.odb PICTURE.png [WIDTH]
 import struct
 import sys
@@ -25,6 +25,7 @@ units = {
 other = (170, 170, 170)
 macro_colour = (90, 90, 90)
 background = (255, 255, 255)
+ink = (0, 0, 0)
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -42,15 +43,19 @@ def colour_of(name):
     return other
 
 
-def fill(box, colour):
-    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
-    x1 = min(width - 1, int((box.xMax() - die.xMin()) * scale))
-    y0 = max(0, int((box.yMin() - die.yMin()) * scale))
-    y1 = min(height - 1, int((box.yMax() - die.yMin()) * scale))
-    for y in range(y0, y1 + 1):
-        row = pixels[height - 1 - y]
-        for x in range(x0, x1 + 1):
+def paint(x0, y0, x1, y1, colour):
+    for y in range(max(0, y0), min(len(pixels) - 1, y1) + 1):
+        row = pixels[y]
+        for x in range(max(0, x0), min(width - 1, x1) + 1):
             row[x] = colour
+
+
+def fill(box, colour):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = int((box.xMax() - die.xMin()) * scale)
+    y0 = height - 1 - int((box.yMax() - die.yMin()) * scale)
+    y1 = height - 1 - int((box.yMin() - die.yMin()) * scale)
+    paint(x0, max(0, y0), x1, min(height - 1, y1), colour)
 
 
 # standard cells, then macros on top
@@ -65,15 +70,115 @@ for instance in block.getInsts():
 
 # core outline
 core = block.getCoreArea()
-for x in range(width):
-    for y in (core.yMin(), core.yMax()):
-        row = int((y - die.yMin()) * scale)
-        if 0 <= row < height:
-            pixels[height - 1 - row][x] = (0, 0, 0)
+left = int((core.xMin() - die.xMin()) * scale)
+right = int((core.xMax() - die.xMin()) * scale)
+top = height - 1 - int((core.yMax() - die.yMin()) * scale)
+bottom = height - 1 - int((core.yMin() - die.yMin()) * scale)
+for x0, y0, x1, y1 in ((left, top, right, top), (left, bottom, right, bottom),
+                       (left, top, left, bottom), (right, top, right, bottom)):
+    paint(x0, y0, x1, y1, ink)
+
+# legend font, 5x7 glyphs with two rows for descenders, drawn twice their size
+font = {
+    "a": "..... ..... .###. ....# .#### #...# .####",
+    "b": "#.... #.... #.##. ##..# #...# #...# ####.",
+    "c": "..... ..... .###. #.... #.... #...# .###.",
+    "d": "....# ....# .##.# #..## #...# #...# .####",
+    "e": "..... ..... .###. #...# ##### #.... .###.",
+    "f": "..##. .#..# .#... ###.. .#... .#... .#...",
+    "g": "..... ..... .#### #...# #...# #...# .#### ....# .###.",
+    "h": "#.... #.... #.##. ##..# #...# #...# #...#",
+    "i": "..#.. ..... .##.. ..#.. ..#.. ..#.. .###.",
+    "j": "...#. ..... ..##. ...#. ...#. ...#. ...#. #..#. .##..",
+    "k": "#.... #.... #..#. #.#.. ##... #.#.. #..#.",
+    "l": ".##.. ..#.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "m": "..... ..... ##.#. #.#.# #.#.# #...# #...#",
+    "n": "..... ..... #.##. ##..# #...# #...# #...#",
+    "o": "..... ..... .###. #...# #...# #...# .###.",
+    "p": "..... ..... ####. #...# #...# #...# ####. #.... #....",
+    "q": "..... ..... .#### #...# #...# #...# .#### ....# ....#",
+    "r": "..... ..... #.##. ##..# #.... #.... #....",
+    "s": "..... ..... .###. #.... .###. ....# ####.",
+    "t": ".#... .#... ###.. .#... .#... .#..# ..##.",
+    "u": "..... ..... #...# #...# #...# #..## .##.#",
+    "v": "..... ..... #...# #...# #...# .#.#. ..#..",
+    "w": "..... ..... #...# #...# #.#.# #.#.# .#.#.",
+    "x": "..... ..... #...# .#.#. ..#.. .#.#. #...#",
+    "y": "..... ..... #...# #...# #...# #...# .#### ....# .###.",
+    "z": "..... ..... ##### ...#. ..#.. .#... #####",
+    "0": ".###. #...# #..## #.#.# ##..# #...# .###.",
+    "1": "..#.. .##.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "2": ".###. #...# ....# ...#. ..#.. .#... #####",
+    "3": "##### ...#. ..#.. ...#. ....# #...# .###.",
+    "4": "...#. ..##. .#.#. #..#. ##### ...#. ...#.",
+    "5": "##### #.... ####. ....# ....# #...# .###.",
+    "6": "..##. .#... #.... ####. #...# #...# .###.",
+    "7": "##### ....# ...#. ..#.. .#... .#... .#...",
+    "8": ".###. #...# #...# .###. #...# #...# .###.",
+    "9": ".###. #...# #...# .#### ....# ...#. .##..",
+    "A": ".###. #...# #...# ##### #...# #...# #...#",
+    "M": "#...# ##.## #.#.# #.#.# #...# #...# #...#",
+    "R": "####. #...# #...# ####. #.#.. #..#. #...#",
+    "S": ".#### #.... #.... .###. ....# ....# ####.",
+    "_": "..... ..... ..... ..... ..... ..... ..... #####",
+    "/": "..... ....# ...#. ..#.. .#... #.... .....",
+    ".": "..... ..... ..... ..... ..... .##.. .##..",
+    ",": "..... ..... ..... ..... ..... .##.. .##.. ..#.. .#...",
+    "-": "..... ..... ..... ##### ..... ..... .....",
+    " ": "..... ..... ..... ..... ..... ..... .....",
+    "?": ".###. #...# ....# ...#. ..#.. ..... ..#..",
+}
+dot = 2
+advance = 6 * dot
+swatch = 7 * dot
+pitch = 12 * dot
+margin = 10
+
+
+def write(x, y, text):
+    for char in text:
+        glyph = font.get(char) or font.get(char.lower()) or font["?"]
+        for r, bits in enumerate(glyph.split()):
+            for c, bit in enumerate(bits):
+                if bit == "#":
+                    paint(x + c * dot, y + r * dot, x + c * dot + dot - 1, y + r * dot + dot - 1, ink)
+        x += advance
+
+
+# legend entries, one per colour
+names = {}
+for prefix, colour in units.items():
+    names.setdefault(colour, []).append(prefix)
+entries = [(", ".join(prefixes), colour) for colour, prefixes in names.items()]
+entries += [("other cells", other), ("SRAM macros", macro_colour), ("core outline", None)]
+
+# wrap entries into rows below the title
+places = []
+line = 1
+x = margin
+for label, colour in entries:
+    entry_width = swatch + advance + len(label) * advance
+    if x > margin and x + entry_width > width - margin:
+        line += 1
+        x = margin
+    places.append((x, line, label, colour))
+    x += entry_width + 3 * advance
+
+# legend strip under the layout
+pixels += [[background for _ in range(width)] for _ in range((line + 1) * pitch + 2 * margin)]
+write(margin, height + margin, "/".join(database_path.split("/")[-2:]))
+for x, line, label, colour in places:
+    top = height + margin + line * pitch
+    if colour is None:
+        paint(x, top, x + swatch - 1, top + swatch - 1, ink)
+        paint(x + 2, top + 2, x + swatch - 3, top + swatch - 3, background)
+    else:
+        paint(x, top, x + swatch - 1, top + swatch - 1, colour)
+    write(x + swatch + advance, top, label)
 
 raw = b"".join(b"\x00" + bytes(v for pixel in row for v in pixel) for row in pixels)
 chunks = [
-    (b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
+    (b"IHDR", struct.pack(">IIBBBBB", width, len(pixels), 8, 2, 0, 0, 0)),
     (b"IDAT", zlib.compress(raw, 9)),
     (b"IEND", b""),
 ]
