@@ -137,6 +137,8 @@ export CLOCK_LEAF_BUFFER = sg13g2_buf_4
 export SETUP_SLACK_MARGIN = 0.7
 export ECO_SETUP_MARGIN = 0.7
 export ECO_MACRO_PIN_SLEW = 0.45
+# 80% of the SRAM outputs' 64 fF at slow
+export ECO_MACRO_OUTPUT_CAP = 0.051
 # about 135 ps at typical, from the slow-to-typical slew ratio of the tree's leaves (1.56)
 export ECO_CLOCK_PIN_SLEW = 0.21
 else ifneq ($(FLOW_RELEASE),1.0)

@@ -123,6 +123,40 @@ if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""}
   }
 }
 
+# SRAM output pins
+# An SRAM output may drive at most 64 fF at slow, which is about 300 um of wire, and the repair does
+# not buffer a net that a macro drives. With ECO_MACRO_OUTPUT_CAP set (pF), each SRAM output whose net
+# carries more gets a buffer just outside the macro edge, and the legalizer puts it clear of the pin
+# keep-out.
+if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set capacitance [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+      if {$capacitance <= $::env(ECO_MACRO_OUTPUT_CAP) * 1e-12} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 5 * $dbu : [$box yMax] + 5 * $dbu}]
+      incr buffered
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco${round}_macro_output_$buffered -net_name eco${round}_macro_output_net_$buffered
+    }
+  }
+  puts "SRAM output pins over $::env(ECO_MACRO_OUTPUT_CAP) pF: $buffered buffered"
+}
+
 # Clock leaves
 # The tree is sized on estimates, and routing adds load. With ECO_CLOCK_PIN_SLEW set, every clock
 # buffer that drives a register clock pin slower than that (ns, at the slow corner) is sized up one
