@@ -25,6 +25,9 @@ south  128   Metal2  ``s_cfg_*``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
 
 The span of each group is given in Trancoso-TMU floorplan and clocking (Pins). Within its span the
 pin placer orders the pins by the placement, so the exact positions are those of the hand-off LEF.
+From release 1.1 on, the flow reads release 1.0's pin shapes back as fixed instead of placing the
+pins again, so a chip floorplan made for release 1.0's LEF holds for later releases. ``make
+lef-pins-check`` compares every pin rectangle and layer and the outline of a built LEF with them.
 
 Copies side by side put the results edge of one copy against the pixel edge of the next, 108 pins
 against 35. If all 143 nets turn along the channel between them, they need 143 vertical tracks on
