@@ -13,7 +13,9 @@ clock-tree step with its post-tree repair at 4 threads. Power is ``make power-es
 candidate's own ``4_cts.odb``: the workload of the testbench on the netlist written from that
 database, typical corner, wire loads estimated from the placement, 100% of the pins (clock pins
 included) with activity in every run. Timing is a session per corner on the same estimates, mode
-``func``. The breakdown is ``make power-report`` on each estimate.
+``func``. The breakdown is ``make power-report`` on each estimate. The scripts are those of 7d0eab5, with the
+tree settings on the command line. In ``c3`` to ``c6`` a rule on the enable's slack at global
+placement stood where ``CLOCK_GATE_DIRECT`` now names the accept gate, and it kept no gate.
 
 Candidates
 ----------

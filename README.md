@@ -22,6 +22,44 @@ be18e4f built, whose flow inputs equal those of 0587afa. The last open item of t
 the slew at 7 SRAM input pins, was cured at its cause (wires of 1.2 to 1.4 mm coupled on both sides
 in the pin channels, and an ECO that sized its new buffers without wire) and is closed.
 
+## Release 1.1: clock and register power
+
+Release 1.1 is not signed off yet. It cuts the block's power at the workload from release 1.0's
+133.4 mW to at most 113 mW, and the clock network's from 52 mW to at most 36 mW, at the targets,
+outline and pins of release 1.0. Release 1.0 stays the default build; `FLOW_RELEASE=1.1` selects
+the new clock plan (settings in `flow/config.mk`):
+
+- release 1.0's pins are read back as fixed (`flow/release_pins.tcl`), and `make lef-pins-check`
+  holds the built LEF to them;
+- a clock gate whose registers do not fit one group of 5 within 60 um drives leaves of up to 8
+  registers on `sg13g2_buf_2`, so the tree above sees about 1,300 gate copies instead of 4,569, and
+  the buffers below a gate switch only while it is enabled;
+- the tree clusters the gates 8 to a leaf, with `sg13g2_buf_4` leaves and repeaters every 200 um,
+  instead of `sg13g2_buf_8` throughout;
+- setup is repaired to 0.7 ns, and the ECO sizes up slow SRAM-pin drivers and clock leaves and
+  buffers overloaded SRAM outputs.
+
+The candidates were judged at the clock-tree stage, each on its own workload simulation at the
+typical corner (run record Clock power candidates). Sizing recovery (0.2 mW) and register enables in
+the RTL (0.6 mW, 2 mW only from idle cycles between passes) did not pay and were not taken (run
+records Sizing recovery and Register activity on the free clock), so the RTL is unchanged.
+
+The first routed run of `FLOW_RELEASE=1.1` (run record Release 1.1, first routed run) gave
+every check of the sign-off command but one before its DRC ended: one SRAM output pin carried
+68.3 fF against 64 fF. A third ECO round with the fix for it (a buffer at each overloaded SRAM
+output) passed every layout, timing and logic check on that layout except DRC, which it did not run.
+
+| Figure | Release 1.0 | 1.1 first routed run |
+|---|---|---|
+| power at typical, workload activity | 133.4 mW | 103.9 mW |
+| clock network: buffers, inverters and gates | 52.3 mW | 23.1 mW |
+| setup WNS at slow / hold WNS at fast, `func` | +0.613 / +0.068 ns | +0.799 / +0.073 ns |
+| `clk` insertion at slow, mean (5% to 95% spread) | 2.449 ns (239 ps) | 2.412 ns (410 ps) |
+| worst SRAM input pin slew at slow (limit 0.595 ns) | 0.582 ns | 0.436 ns |
+
+Open for release 1.1: the release run itself (`make signoff FLOW_RELEASE=1.1` from a clean checkout
+of the release commit, with the views), and the DRC of the routed 1.1 layout.
+
 ## Targets and results
 
 All figures are from the release run (run record Release 1.0 in `runs/`): the layout that a clean
@@ -51,6 +89,7 @@ checkout of 0587afa builds, with the whole `signoff run` and the own checks of `
 | utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | met |
 | pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | met |
 | TopMetal2 | left to the chip | no shape (`make top-metal2`) | met |
+| power at the workload | reported; at most 113 mW and a clock network of 36 mW for release 1.1 | 133.4 mW at typical, clock network 52.3 mW (Power breakdown of release 1.0, in `runs/`) | reported |
 | static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW (typical, workload activity) | met |
 | DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | met |
 | LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | met |
@@ -108,7 +147,8 @@ Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`, 
 `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make reports` (stage slack,
 cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `make detours-grt`,
 `make detours`, `make spoiled`, `make views`, `make views-check`, `make layout-picture`,
-`make power-sources`.
+`make power-sources`, `make power-estimate` (workload power of any stage's database),
+`make power-report` (power by cell class, unit and clock gate), `make lef-pins-check`.
 
 ## Sign-off
 
@@ -117,7 +157,8 @@ cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `
 rebuilds the block from a clean checkout to GDS, runs the two ECO rounds, then `signoff run
 signoff/trancoso_tmu.toml --record` (figures to `runs/signoff.csv`) and the project's own checks
 (`make signoff-own`): the floorplan check, `scan-shift`, `xstate-sim`, `netlist-latency`, `reports`,
-`detours`, the hand-off views with `views-check`, and last `make spoiled`, which runs each own check
+`detours`, the hand-off views with `views-check`, the LEF pin check against release 1.0, the power
+breakdown, and last `make spoiled`, which runs each own check
 on a spoiled input where it must fail. In the release run on 8 cores the flow to the routed
 database took about 64 minutes, the ECO about 40, the sign-off command 2 h 5 min at make's
 default of 6 jobs (DRC alone 7,483 s) and the own checks about 40 minutes. It runs outside CI. Only
