@@ -15,9 +15,9 @@ The flow reads release 1.0's pins as fixed, splits 292 clock gates into 1,242 co
 Result
 ------
 
-The sign-off command's DRC was still running when this record was written. Every other check had
-ended: 27 passed and one failed (electrical, one SRAM output pin below), and lock, frozen and
-rebuilt had nothing to judge.
+The sign-off command's DRC was still running when this record was written. By then 25 checks
+had passed and one had failed (electrical, one SRAM output pin below), lock, frozen and rebuilt had
+nothing to judge, and drc, levels, goals, faults and record had not reported.
 
 .. list-table:: Release 1.0 and this run, sign-off figures
    :header-rows: 1
