@@ -115,8 +115,10 @@ Own checks
 On this layout the floorplan check (13 of 13), ``scan-shift``, ``xstate-sim``, ``netlist-latency``
 (512, 112 and 15 cycles), ``detours`` (0 nets), ``views``, ``views-check`` (56 of 56 slacks within
 5 ps) and ``lef-pins-check`` passed, and ``make reports`` wrote its reports: stage slack 0 of 17
-stages negative (worst s02 +0.799 ns), no register cloned. ``make spoiled`` was not run on this
-layout.
+stages negative (worst s02 +0.799 ns), no register cloned. ``make power-report`` wrote the breakdown
+above, and ``make spoiled`` (10 minutes) saw every own check fail on its spoiled input, the new
+LEF pin and power breakdown cases among them. The checks ran one by one in the clone, not as one
+``make signoff-own``.
 
 Not run or not met
 ------------------
