@@ -195,9 +195,9 @@ reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
      - 0
      - +0.073 (fast)
      - 0
-     - running
-     - not counted
-     - not counted
+     - 0 (sign-off deck with extra rules); SIGNOFF FAIL on one SRAM output pin and the 1.0 record
+     - 95,722 placed
+     - 1.622
 
 Records, in the order of the runs: Trial synthesis and PHASE_RANGE (cell count and PHASE_RANGE),
 Floorplan and placement (floorplan, placed timing and the supply-connection fault), Clock tree and

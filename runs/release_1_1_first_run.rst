@@ -15,9 +15,20 @@ The flow reads release 1.0's pins as fixed, splits 292 clock gates into 1,242 co
 Result
 ------
 
-The sign-off command's DRC was still running when this record was written. By then 25 checks
-had passed and one had failed (electrical, one SRAM output pin below), lock, frozen and rebuilt had
-nothing to judge, and drc, levels, goals, faults and record had not reported.
+The sign-off command ended with SIGNOFF FAIL after 1 h 51 min: 27 checks passed, DRC with the kit's
+extra rules (6,671 s, no violation) and LVS among them, and two failed. Electrical failed on one SRAM
+output pin (below). Record failed because the run was made without ``--record`` against the figures
+of release 1.0 in ``runs/signoff.csv``, and five figures moved by more than 2%, as this release
+means them to::
+
+   fail cell_area_um2: 1.6219e+06, recorded as 1.7158e+06 (within 3.43e+04)
+   fail power_mw: 103.86, recorded as 133.42 (within 2.67)
+   fail setup_slack_ns: 0.79859, recorded as 0.61263 (within 0.167)
+   fail timed_endpoints: 64317, recorded as 70823 (within 1.42e+03)
+   fail wire_length_um: 4.3797e+06, recorded as 4.5535e+06 (within 9.11e+04)
+
+The timed endpoints fall with the clock gates' gating checks (1,316 gate copies against 4,569). Lock,
+frozen, rebuilt, levels and faults had nothing to judge.
 
 .. list-table:: Release 1.0 and this run, sign-off figures
    :header-rows: 1
@@ -125,7 +136,6 @@ Not run or not met
 
 - The lock check had nothing to compare in the clone's folder (N/A), because the locked files sit
   beside the project's own checkout only.
-- DRC of this layout had not ended when this record was written.
 - The clock spread grew from 239 to 410 ps at slow, because the tree builder sees only the gates'
   clock pins and the registers below a gate come one leaf buffer later. Hold was repaired with it,
   and every port group stays under its 500 ps bar.

@@ -45,9 +45,11 @@ the RTL (0.6 mW, 2 mW only from idle cycles between passes) did not pay and were
 records Sizing recovery and Register activity on the free clock), so the RTL is unchanged.
 
 The first routed run of `FLOW_RELEASE=1.1` (run record Release 1.1, first routed run) gave
-every check of the sign-off command but one before its DRC ended: one SRAM output pin carried
-68.3 fF against 64 fF. A third ECO round with the fix for it (a buffer at each overloaded SRAM
-output) passed every layout, timing and logic check on that layout except DRC, which it did not run.
+SIGNOFF FAIL with 27 checks passed, DRC and LVS among them. One SRAM output pin carried 68.3 fF
+against 64 fF at slow. The record check failed because the run, made without `--record`, was held
+to release 1.0's figures, five of which the new clock plan moves by more than 2%. A third ECO round with the fix for the pin (a buffer at each overloaded SRAM
+output) passed every layout, timing and logic check that was run on it, which was all but DRC, the
+netlist simulations and the RTL checks. Every own check and spoiled run passed on the first layout.
 
 | Figure | Release 1.0 | 1.1 first routed run |
 |---|---|---|
@@ -58,7 +60,9 @@ output) passed every layout, timing and logic check on that layout except DRC, w
 | worst SRAM input pin slew at slow (limit 0.595 ns) | 0.582 ns | 0.436 ns |
 
 Open for release 1.1: the release run itself (`make signoff FLOW_RELEASE=1.1` from a clean checkout
-of the release commit, with the views), and the DRC of the routed 1.1 layout.
+of the release commit, with the views). The clock spread at slow grew from 239 to 410 ps and the
+port-register skew from 0.206 to 0.343 ns (limit 0.5 ns), because the registers below a gate come
+one leaf buffer after the gate's clock pin, which is all that the tree builder sees.
 
 ## Targets and results
 
