@@ -118,11 +118,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TMU_FLOW)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # release 1.1
-# The clock plan for power. FLOW_RELEASE = 1.0 builds the released design; 1.1 reads the pins of
-# release 1.0 back as fixed, gives each split gate a small tree of its own, clusters the gates eight
-# to a leaf and sizes the tree's leaves at sg13g2_buf_4 with repeaters every 200 um, and repairs
-# setup to the margin of release 1.0. The run records in runs/ give the figures behind each setting.
-FLOW_RELEASE ?= 1.0
+# The clock plan for power. FLOW_RELEASE = 1.1, the default, builds release 1.1; 1.0 builds release
+# 1.0 as it was released. Release 1.1 reads the pins of release 1.0 back as fixed, gives each split
+# gate a small tree of its own, clusters the gates eight to a leaf and sizes the tree's leaves at
+# sg13g2_buf_4 with repeaters every 200 um, and repairs setup to the margin of release 1.0. The run records in runs/ give the figures behind each setting.
+FLOW_RELEASE ?= 1.1
 ifeq ($(FLOW_RELEASE),1.1)
 export PIN_PLACEMENT = fixed
 export CLOCK_GATE_TREE = 1
