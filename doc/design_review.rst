@@ -283,15 +283,17 @@ table gives each case with the run or check that answers it.
      - serious
      - ``FLOW_RELEASE=1.1`` reads release 1.0's pins back as fixed (``PIN_PLACEMENT=fixed``) instead of
        placing them.
-     - ``make lef-pins-check`` on the views of the routed design, ``make lef-pins-check-spoiled``; a
-       placed variant with a changed gate setting kept every pin shape
+     - ``make lef-pins-check`` on the views of the routed design (273 pins with 460 shapes identical
+       in release 1.1's release run), ``make lef-pins-check-spoiled``; a placed variant with a changed
+       gate setting kept every pin shape
    * - P-3
      - A gate that drives more than 5 registers directly passes neither the 150 ps clock-pin slew
        (``sg13g2_slgcp_1`` reaches it near 35 fF) nor, past 8, the fanout limit, which binds clocks too.
      - serious
      - A gate drives its registers directly only for up to 5 within 60 um. A larger gate drives
        ``sg13g2_buf_2`` leaves of up to 8 registers, and each gate copy drives up to 8 leaves.
-     - sign-off's clocks and electrical checks on the routed design
+     - sign-off's clocks and electrical checks on the routed design (release 1.1's release run:
+       122.5 ps worst clock-pin slew at typical, 0 fanout misses)
    * - P-4
      - Sizing recovery after closure removes wire-length, hold or SRAM-driver buffers and brings back
        the SRAM pin slew and the hold misses at fast.
@@ -305,4 +307,5 @@ table gives each case with the run or check that answers it.
      - The tree is sized to 120 ps at typical on the estimates (104 ps in the candidate taken), and the
        ECO sizes up any clock buffer whose register clock pins read over 0.21 ns at slow on the
        extracted wires (``ECO_CLOCK_PIN_SLEW``).
-     - run record Clock power candidates; sign-off's clock-pin slew on the routed design
+     - run record Clock power candidates; sign-off's clock-pin slew on the routed design (122.5 ps
+       at typical in release 1.1's release run)

@@ -393,6 +393,31 @@ The ECO stage after routing (``flow/eco.tcl``) splits leaves again where its rep
 spread. In the first full pass, without the split after the tree, a 1,027 um leaf along an SRAM's
 pin edge gave 206 ps of clock-pin slew at the typical corner.
 
+The steps above build release 1.0's tree (``FLOW_RELEASE=1.0``). Release 1.1, the default, changes
+three of them for power. The comparison in step 1 that preferred split copies used the timer's
+default activity, which toggles every gated branch in every cycle; with the workload's activity the
+buffers below a gate switch only while it is enabled, on about 10% of the cycles (run record Clock
+power candidates).
+
+- Step 1 (``CLOCK_GATE_TREE``): a gate whose registers fit one group of 5 within 60 um drives them
+  directly, as before; a larger gate is cut into leaves of at most 8 registers within 60 um, each on an
+  ``sg13g2_buf_2``, and one gate copy drives at most 8 such leaves. The pixel accept gate
+  (``CLOCK_GATE_DIRECT``) keeps split copies, since its enable comes from ``s_pix_tvalid`` through
+  the 3.3 ns input budget and cannot give up a leaf's depth in its gating check.
+- Step 2 (``CTS_ARGS``): the builder clusters sinks 8 to a leaf within 60 um, gates and SRAM
+  clock buffers too, with ``sg13g2_buf_4`` leaves, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` repeaters
+  every 200 um and an ``sg13g2_buf_16`` root, instead of ``sg13g2_buf_8`` throughout; the leaves
+  that the later steps add are ``sg13g2_buf_4`` too (``CLOCK_LEAF_BUFFER``).
+- The ECO sizes up a clock leaf buffer whose clock pins see more than 0.21 ns at slow, about 135 ps
+  at typical (``ECO_CLOCK_PIN_SLEW``).
+
+In release 1.1's release run the 311 gates became 1,316 copies: 292 drive trees, in 1,242 copies
+over 4,388 leaf buffers, the accept gate has 56 copies and 18 gates needed none. The clock network
+drew 23.1 mW against 52.3 mW, the registers' clock arrival at slow had a mean of 2.412 ns and 410 ps
+from 5% to 95%, and the clock-pin slew at typical reached 122.5 ps (run record Release 1.1). The
+spread grew because the registers below a gate come one leaf buffer after the gate's clock pin,
+which is the only sink of that branch that the builder sees.
+
 Scan
 ----
 
@@ -422,7 +447,7 @@ SRAM pins run side by side on Metal5 in the pin channels, and a net with a neigh
 its whole length has up to 2.8 times the capacitance of one without. No wire is therefore left
 longer than 600 um on one buffer (``MAX_WIRE_LENGTH_UM``): at that length even a fully coupled wire
 from ``sg13g2_buf_4`` stays near 0.3 ns at slow, against the SRAM pins' 0.595 ns. The cap applies
-at placement, in the second repair after global routing and in the ECO. In the release run it
+at placement, in the second repair after global routing and in the ECO. In release 1.0's release run it
 added 625 buffers on 538 long wires at placement and 90 more after global routing (run record
 Release 1.0).
 
@@ -435,6 +460,15 @@ that it changes is estimated rather than taken without wire. It also holds every
 because a slow input carries through a small driver: an ``sg13g2_inv_1`` fed at 1.8 ns drove an
 SRAM write enable 60 um away at 0.68 ns, while every net on the way met the cells' own 2.51 ns.
 The run record SRAM input pin slew gives the cases.
+
+Release 1.1 adds three steps and one setting. Setup is repaired to 0.7 ns of margin at every stage
+(``SETUP_SLACK_MARGIN``, ``ECO_SETUP_MARGIN``). The ECO sizes up the driver of each SRAM input pin
+whose extracted slew at slow is over 0.45 ns (``ECO_MACRO_PIN_SLEW``): the repair judges slew at a
+driver's output, while a long coupled wire makes it worse at the far SRAM pin, which is why release
+1.0 left ``sg13g2_buf_2`` drivers at 0.582 ns against 0.595 ns. It also puts a buffer next to each
+SRAM output whose net carries over 51 fF at slow (``ECO_MACRO_OUTPUT_CAP``, 80% of the pins' 64 fF),
+because the repair does not buffer a net that a macro drives. In release 1.1's release run the first
+round sized up 15 drivers and buffered 4 outputs, and the worst SRAM input pin came to 0.436 ns.
 
 Checks
 ------

@@ -58,7 +58,7 @@ Power
 
 The block's supply pins are its TopMetal1 stripes, 2.2 um wide and the full height of the outline.
 Each net has a stripe every 75.6 um, VDD and VSS alternate 37.8 um apart, and the first VSS and VDD
-stripes are centred 23.68 um and 61.48 um from the west edge. The LEF of the release run has 31
+stripes are centred 23.68 um and 61.48 um from the west edge. The LEF of each release run has 31
 VDD and 32 VSS stripes. Metal1 rails feed the cells from them and Metal5 straps feed the SRAMs, and
 the block has no ring.
 
@@ -70,11 +70,18 @@ VSS (32 x 8). ``make power-sources`` writes them as the sources of the sign-off 
 power table. Straps further apart, or stripes left uncrossed, add drop inside the block, and the block
 must then be analysed again with the chip's straps as sources.
 
-With these sources the block's static drop was 0.146% on VDD and 0.124% on VSS at 133.4 mW (typical
-corner, the testbench's workload) in the release run's whole sign-off run. The
-specification's 2% per rail covers the chip's grid and the block's together, because the drops add,
-so the chip's grid may drop no more than 2% less the block's figure up to the feed points (1.85% on
-VDD and 1.88% on VSS with these figures).
+With these sources the block's static drop was 0.103% on VDD and 0.090% on VSS at 103.9 mW (typical
+corner, the testbench's workload) in the whole sign-off run of release 1.1's release run (release
+1.0: 0.146% and 0.124% at 133.4 mW). The specification's 2% per rail covers the chip's grid and the
+block's together, because the drops add, so the chip's grid may drop no more than 2% less the block's
+figure up to the feed points (1.89% on VDD and 1.91% on VSS with release 1.1's figures).
+
+Release 1.1 draws 103.9 mW at the workload, 29.6 mW less than release 1.0, and its clock network
+(buffers, inverters and clock gates) 23.1 mW of it, against 52.3 mW (run records Power breakdown of
+release 1.0 and of release 1.1). The average current per copy at 1.2 V is then about 87 mA, against
+111 mA. The saving comes from the clock network: in release 1.1 each clock gate drives a small tree
+of its own, whose buffers switch only while the gate is enabled, and the tree's leaves are smaller.
+Power was analysed at the workload only; idle and peak power were not.
 
 Over the block the chip's straps must keep the kit's rule TM2.bR (layout rules, TopMetal2). Two
 TopMetal2 lines must be at least 5.0 um apart where one of them is wider than 5.0 um and they run
@@ -123,20 +130,37 @@ same period, so the warning does not appear there.
 
 .. table:: Insertion delay at the register clock pins, ``func`` mode, ns
 
-   ===========  ==========  ============  ==========  ============
-   Clock        Slow, mean  Slow, spread  Fast, mean  Fast, spread
-   ===========  ==========  ============  ==========  ============
-   ``clk``      2.449       0.239         1.040       0.104
-   ``cfg_clk``  2.497       0.152         1.047       0.057
-   ===========  ==========  ============  ==========  ============
+   ===========  =======  ==========  ============  ==========  ============
+   Clock        Release  Slow, mean  Slow, spread  Fast, mean  Fast, spread
+   ===========  =======  ==========  ============  ==========  ============
+   ``clk``      1.1      2.412       0.410         0.986       0.149
+   ``cfg_clk``  1.1      2.447       0.183         1.019       0.071
+   ``clk``      1.0      2.449       0.239         1.040       0.104
+   ``cfg_clk``  1.0      2.497       0.152         1.047       0.057
+   ===========  =======  ==========  ============  ==========  ============
 
-The figures come from the clock-tree report of the release run (``make clock-tree`` on its final
-layout with sign-off's extracted parasitics, run record Release 1.0), which gives the late
-arrival of the rising edge at the register clock pins for each mode and corner, with the 5% derate.
-The spread is the 95th less the 5th percentile. The timing models carry each clock pin's insertion
-delay, without derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The chip should
-clock the registers that talk to the block (the deserializer and formatter stages) at about the
-block's mean insertion delay, because the port budgets count from that mean.
+The figures come from the clock-tree report of each release run (``make clock-tree`` on its final
+layout with sign-off's extracted parasitics, run records Release 1.0 and Release 1.1), which gives
+the late arrival of the rising edge at the register clock pins for each mode and corner, with the 5%
+derate. The spread is the 95th less the 5th percentile. The timing models carry each clock pin's
+insertion delay, without derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
+chip should clock the registers that talk to the block (the deserializer and formatter stages) at
+about the block's mean insertion delay, because the port budgets count from that mean. Release
+1.1's mean is 37 ps (slow) and 54 ps (fast) earlier than release 1.0's, so a chip tree balanced to
+release 1.0's views should be balanced again to release 1.1's.
+
+The clock tree of release 1.1 has 1,316 clock gate copies and 5,590 buffers and inverters on the
+way to the register clock pins (104,140 um2 together), against 4,569 gate copies and 2,617 buffers
+and inverters (202,779 um2) in release 1.0. A gate copy drives up to 5 registers directly, or up to
+8 leaf buffers (``sg13g2_buf_2``, sized up by the ECO where a clock pin's slew needs it) of up to 8
+registers each; the tree above has ``sg13g2_buf_4`` leaves,
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` repeaters every 200 um and an ``sg13g2_buf_16`` root. The
+registers behind a gate therefore see one leaf buffer more than the gate's own clock pin, which is
+all that the tree builder balances, and the spread at slow grew from 239 to 410 ps. The worst clock
+pin slew at typical is 122.5 ps (limit 150 ps), and the port-register skew 0.343 ns for ``clk`` and
+0.112 ns for ``cfg_clk`` (limit 0.5 ns from the mean), both at slow. The spread of the port
+registers within a port group is 368 ps at the pixel inputs, 19 ps at the pixel outputs, 96 ps at
+the record outputs and 218 ps at the bus, against a bar of 500 ps.
 
 Resets
 ------
@@ -280,11 +304,14 @@ ports of the netlists, LEF and models, the LEF's pin edges, sides and layers, it
 obstructions, the SDC and SPEF files, and the GDS outline, TopMetal1 and TopMetal2 against the LEF.
 It then times a few ports of each mode (8 in ``func``, 6 in ``shift``), for setup and hold at the
 slow and fast corners, on the block's netlist with its SPEF and on one copy of the models, and the
-slacks must agree within 5 ps. On the final layout of the release run it gave 29 of 29 items and 56
-of 56 slacks within 0.7 ps. ``make views-check-spoiled`` requires it to fail on a LEF without one
+slacks must agree within 5 ps. On the final layout of release 1.1's release run it gave 29 of 29
+items and 56 of 56 slacks within 1.1 ps (release 1.0: within 0.7 ps). ``make views-check-spoiled`` requires it to fail on a LEF without one
 pin and on a model with 50 ps of setup added. Not compared are the netlist against the layout (LVS
 is in sign-off), the SPEF values, the slack at ports other than those probed and the insertion delays.
 
-The hand-off comes from the final layout of release 1.0, which signed off (run record Release 1.0).
+The hand-off comes from the final layout of release 1.1, which signed off (run record Release 1.1):
+the views of a clean checkout of 4a89266 after ``make signoff``. Release 1.0's views (run record
+Release 1.0) are built with ``FLOW_RELEASE=1.0``; its LEF and release 1.1's have the same pins and
+outline.
 ``make signoff`` builds the views after the ECO, and ``make views`` alone rebuilds them from the
 final database.

@@ -7,99 +7,107 @@ its projections, flags the pixels that lie too far from the interpolated templat
 by normalized cross-correlation and folds it into the template. It is hardened flat on IHP SG13G2
 at 120 MHz with eight SRAMs, and the chip places four copies.
 
-![Routed design, cells coloured by unit](runs/layout.png)
+![Routed design of release 1.1, cells coloured by unit](runs/layout.png)
 
-**Release 1.0 is signed off.** `make signoff`, run once without a break from a clean checkout of
-88469c5 (run record Release 1.0 rerun in `runs/`), ended with SIGNOFF PASS and the figures of the
-release run at 0587afa (run record Release 1.0): 29 checks passed, DRC with the kit's extra rules
-and LVS among them, and 5 had nothing to judge (frozen, rebuilt, levels, faults, record, each with
-its reason). Every own check passed
-(floorplan, scan shift, X-state, netlist latency, reports, detours, views and `views-check`), and
-each failed on its spoiled input as it must. `signoff run --release` on the same layout (no open
-item allowed, and the kit's extra DRC rules left out as for every release of over 10,000 cells) also
-gave SIGNOFF PASS, with 30 checks. The layout is the one that the flow of 87a99a8 and the ECO of
-be18e4f built, whose flow inputs equal those of 0587afa. The last open item of the closure pass,
-the slew at 7 SRAM input pins, was cured at its cause (wires of 1.2 to 1.4 mm coupled on both sides
-in the pin channels, and an ECO that sized its new buffers without wire) and is closed.
+**Release 1.1 is signed off.** `make signoff`, run once without a break from a clean checkout of
+4a89266 (run record Release 1.1 in `runs/`), ended with SIGNOFF PASS: 28 checks passed, DRC with the
+kit's extra rules and LVS among them, and 6 had nothing to judge (lock, which had no locked files
+beside the clone and passed as `signoff lock` on the same content; frozen, rebuilt, levels, faults;
+and record, which `--record` wrote). Every own check
+passed (floorplan, scan shift, X-state, netlist latency, reports, detours, views and `views-check`,
+LEF pins against release 1.0, power breakdown), and each failed on its spoiled input as it must.
+`signoff run --release` on the same layout also gave SIGNOFF PASS, with 29 checks.
+The block draws 103.9 mW at the workload (release 1.0: 133.4 mW), and its clock network 23.1 mW
+(52.3 mW).
+
+**Release 1.0 stays signed off** at its commit. In later checkouts `FLOW_RELEASE=1.0` selects its
+flow settings; that selection has not been run to sign-off since (CI ran it through placement at
+e8bb9b9, when it was the default). `make signoff`, run once
+without a break from a clean checkout of 88469c5 (run record Release 1.0 rerun), ended with SIGNOFF
+PASS and the figures of the release run at 0587afa (run record Release 1.0): 29 checks passed, DRC
+with the kit's extra rules and LVS among them, and 5 had nothing to judge (frozen, rebuilt, levels,
+faults, record, each with its reason). Every own check passed (floorplan, scan shift, X-state,
+netlist latency, reports, detours, views and `views-check`), and each failed on its spoiled input
+as it must. `signoff run --release` on the same layout (no open item allowed, and the kit's extra
+DRC rules left out as for every release of over 10,000 cells) also gave SIGNOFF PASS, with 30
+checks. The layout is the one that the flow of 87a99a8 and the ECO of be18e4f built, whose flow
+inputs equal those of 0587afa.
 
 ## Release 1.1: clock and register power
 
-Release 1.1 is not signed off yet. It cuts the block's power at the workload from release 1.0's
-133.4 mW to at most 113 mW, and the clock network's from 52 mW to at most 36 mW, at the targets,
-outline and pins of release 1.0. Release 1.0 stays the default build; `FLOW_RELEASE=1.1` selects
-the new clock plan (settings in `flow/config.mk`):
+Release 1.1 cuts the block's power at the workload from 133.4 mW to 103.9 mW (target at most 113 mW)
+and the clock network's from 52.3 mW to 23.1 mW (target at most 36 mW), at the outline, pins, macro
+placement and power grid of release 1.0, with the RTL of release 1.0. Every margin of release 1.0
+holds or grew: setup +0.797 ns at slow (1.0: +0.613), hold +0.075 ns at fast (+0.068). The clock
+plan is `FLOW_RELEASE=1.1`, the default (settings in `flow/config.mk`):
 
 - release 1.0's pins are read back as fixed (`flow/release_pins.tcl`), and `make lef-pins-check`
-  holds the built LEF to them;
+  holds the built LEF to them: every pin rectangle is identical;
 - a clock gate whose registers do not fit one group of 5 within 60 um drives leaves of up to 8
-  registers on `sg13g2_buf_2`, so the tree above sees about 1,300 gate copies instead of 4,569, and
-  the buffers below a gate switch only while it is enabled;
+  registers on `sg13g2_buf_2`, so the tree above sees 1,316 gate copies instead of 4,569, and the
+  buffers below a gate switch only while it is enabled;
 - the tree clusters the gates 8 to a leaf, with `sg13g2_buf_4` leaves and repeaters every 200 um,
   instead of `sg13g2_buf_8` throughout;
-- setup is repaired to 0.7 ns, and the ECO sizes up slow SRAM-pin drivers and clock leaves and
-  buffers overloaded SRAM outputs.
+- setup is repaired to 0.7 ns, and the ECO sizes up slow SRAM-pin drivers (the thin margin of
+  release 1.0 at 0.582 ns against 0.595: the repair judged slew at the driver, not at the far SRAM
+  pin; now 0.436 ns) and clock leaves, and buffers SRAM outputs that carry over 51 fF.
 
 The candidates were judged at the clock-tree stage, each on its own workload simulation at the
 typical corner (run record Clock power candidates). Sizing recovery (0.2 mW) and register enables in
 the RTL (0.6 mW, 2 mW only from idle cycles between passes) did not pay and were not taken (run
-records Sizing recovery and Register activity on the free clock), so the RTL is unchanged.
+records Sizing recovery and Register activity on the free clock). The first routed run (run record
+Release 1.1, first routed run) found one SRAM output over its load limit, which the ECO now buffers.
 
-The first routed run of `FLOW_RELEASE=1.1` (run record Release 1.1, first routed run) gave
-SIGNOFF FAIL with 27 checks passed, DRC and LVS among them. One SRAM output pin carried 68.3 fF
-against 64 fF at slow. The record check failed because the run, made without `--record`, was held
-to release 1.0's figures, five of which the new clock plan moves by more than 2%. A third ECO round with the fix for the pin (a buffer at each overloaded SRAM
-output) passed every layout, timing and logic check that was run on it, which was all but DRC, the
-netlist simulations and the RTL checks. Every own check and spoiled run passed on the first layout.
-
-| Figure | Release 1.0 | 1.1 first routed run |
+| Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
 | power at typical, workload activity | 133.4 mW | 103.9 mW |
-| clock network: buffers, inverters and gates | 52.3 mW | 23.1 mW |
-| setup WNS at slow / hold WNS at fast, `func` | +0.613 / +0.068 ns | +0.799 / +0.073 ns |
+| clock network: buffers, inverters and gates | 52.3 mW (2,979 buffers, 4,569 gates) | 23.1 mW (6,051 buffers, 1,316 gates) |
+| registers / SRAMs / other cells | 41.0 / 25.7 / 14.4 mW | 40.9 / 25.7 / 14.2 mW |
 | `clk` insertion at slow, mean (5% to 95% spread) | 2.449 ns (239 ps) | 2.412 ns (410 ps) |
-| worst SRAM input pin slew at slow (limit 0.595 ns) | 0.582 ns | 0.436 ns |
+| `clk` insertion at fast, mean (spread) | 1.040 ns (104 ps) | 0.986 ns (149 ps) |
 
-Open for release 1.1: the release run itself (`make signoff FLOW_RELEASE=1.1` from a clean checkout
-of the release commit, with the views). The clock spread at slow grew from 239 to 410 ps and the
-port-register skew from 0.206 to 0.343 ns (limit 0.5 ns), because the registers below a gate come
-one leaf buffer after the gate's clock pin, which is all that the tree builder sees.
+Open in release 1.1: the `clk` spread at slow grew from 239 to 410 ps and the port-register skew
+from 0.206 to 0.343 ns (limit 0.5 ns), because the registers below a gate come one leaf buffer after
+the gate's clock pin, which is all that the tree builder sees. Both stay within their bars.
 
 ## Targets and results
 
-All figures are from the release run (run record Release 1.0 in `runs/`): the layout that a clean
-checkout of 0587afa builds, with the whole `signoff run` and the own checks of `make signoff` at
-0587afa. Slow corner with maximum RC, fast corner with minimum RC, 5% OCV.
+Release 1.1's figures are from its release run (run record Release 1.1 in `runs/`): the layout that
+a clean checkout of 4a89266 builds, with the whole `signoff run` and the own checks of `make signoff`.
+Release 1.0's are from its release run at 0587afa (run record Release 1.0). Slow corner with maximum
+RC, fast corner with minimum RC, 5% OCV.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| core clock, setup | 8.333 ns | WNS +0.613 ns at slow in `func`, TNS 0 | met |
-| hold, slow and fast corner | 0 ns or more | +0.214 ns slow, +0.068 ns fast | met |
-| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | `shift` setup +5.775 ns, hold +0.068 ns | met |
-| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | 0 pins over at every corner in both modes; worst SRAM pin 0.582 ns against 0.595 | met |
-| clock-pin slew | 150 ps at typical | 132.4 ps, 0 of 13,123 pins over | met |
-| port-register skew | 0.5 ns from the mean (`func`) | 0.206 ns `clk`, 0.082 ns `cfg_clk` | met |
-| port-register spread, own check | 500 ps in one port group (floorplan note) | 176, 32, 80, 159 ps at slow | met |
-| clock insertion, slow / fast | reported | `clk` 2.449 / 1.040 ns mean, 239 / 104 ps spread (5% to 95%) | reported |
-| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.725 ns (Stage slack, in `doc/`) | met |
-| cloned registers | list from the routed database | none cloned (Broadcast and cloned registers, in `doc/`) | met |
-| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing (281 in the first full pass) | met |
-| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | met |
-| compare start | exactly 112 cycles | 112, RTL and routed netlist | met |
-| template write | at most 16 cycles | 15, RTL and routed netlist | met |
-| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | met |
-| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | met |
-| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 96,237 placed; 1.716 mm2 of standard cells | met against the corrected plan |
-| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | met |
-| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | met |
-| TopMetal2 | left to the chip | no shape (`make top-metal2`) | met |
-| power at the workload | reported; at most 113 mW and a clock network of 36 mW for release 1.1 | 133.4 mW at typical, clock network 52.3 mW (Power breakdown of release 1.0, in `runs/`) | reported |
-| static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW (typical, workload activity) | met |
-| DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | met |
-| LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | met |
-| antennas | clean | 0 nets | met |
-| scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | met |
-| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | met |
+| Target | Specification | Release 1.0 | Release 1.1 | Status |
+|---|---|---|---|---|
+| core clock, setup | 8.333 ns | WNS +0.613 ns at slow in `func`, TNS 0 | WNS +0.797 ns at slow in `func`, TNS 0 | met |
+| hold, slow and fast corner | 0 ns or more | +0.214 ns slow, +0.068 ns fast | +0.223 ns slow, +0.075 ns fast | met |
+| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | `shift` setup +5.775 ns, hold +0.068 ns | `shift` setup +5.999 ns, hold +0.075 ns | met |
+| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | the same | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | 0 pins over at every corner in both modes; worst SRAM pin 0.582 ns against 0.595 | 0 pins over; worst SRAM pin 0.436 ns against 0.595, worst SRAM output 47.7 fF against 64 | met |
+| clock-pin slew | 150 ps at typical | 132.4 ps, 0 of 13,123 pins over | 122.5 ps, 0 of 13,123 pins over | met |
+| port-register skew | 0.5 ns from the mean (`func`) | 0.206 ns `clk`, 0.082 ns `cfg_clk` | 0.343 ns `clk`, 0.112 ns `cfg_clk` | met |
+| port-register spread, own check | 500 ps in one port group (floorplan note) | 176, 32, 80, 159 ps at slow | 368, 19, 96, 218 ps at slow | met |
+| clock insertion, slow / fast | reported | `clk` 2.449 / 1.040 ns mean, 239 / 104 ps spread (5% to 95%) | `clk` 2.412 / 0.986 ns mean, 410 / 149 ps spread | reported |
+| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.725 ns | 0 of 17 stages negative, worst s02 +0.797 ns (Stage slack, in `doc/`) | met |
+| cloned registers | list from the routed database | none cloned | none cloned (Broadcast and cloned registers, in `doc/`) | met |
+| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing | 0 after routing | met |
+| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | 512, RTL and routed netlist | met |
+| compare start | exactly 112 cycles | 112, RTL and routed netlist | 112, RTL and routed netlist | met |
+| template write | at most 16 cycles | 15, RTL and routed netlist | 15, RTL and routed netlist | met |
+| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same (RTL unchanged) | met |
+| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | 24 of 24; pass; pass | met |
+| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 96,237 placed; 1.716 mm2 of standard cells | 74,170 synthesized, 69,802 without buffers and ties, 95,723 placed; 1.622 mm2 | met against the corrected plan |
+| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | the same outline | met |
+| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | floorplan check 13 of 13; LEF pins identical to 1.0 (273 pins, 460 shapes) | met |
+| TopMetal2 | left to the chip | no shape (`make top-metal2`) | no shape (`make top-metal2`) | met |
+| power at the workload | 1.0: reported; 1.1: at most 113 mW | 133.4 mW at typical | 103.9 mW at typical (Power breakdown of release 1.1, in `runs/`) | met |
+| clock network power | 1.1: at most 36 mW | 52.3 mW (Power breakdown of release 1.0, in `runs/`) | 23.1 mW | met |
+| static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW | 0.103% VDD, 0.090% VSS at 103.9 mW | met |
+| DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | pass, 862 rules with the extra rules (the same limits) | met |
+| LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | pass, 13 of 13 items | met |
+| antennas | clean | 0 nets | 0 nets | met |
+| scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | met |
+| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | `views-check` 29 of 29 items, 56 of 56 slacks within 1.1 ps | met |
 
 The block is one flat level, so there is no hierarchy to time flat. Sign-off reads the SRAMs as
 black boxes in DRC and LVS, so the 1.92 um seams between them are checked only by the floorplan
@@ -146,7 +154,8 @@ This runs the model checks, `signoff run --only lock,design,bench,coverage,mutan
 through detailed placement, `signoff run --early` on the placed database, the floorplan check and
 its run on spoiled settings. `.ci/run` calls it with an empty HOME, as two jobs so that the RTL
 checks run while the flow places the block. In one job it took 1,588 s in CI at 7032daa; as two
-jobs it took 20 min 21 s from a fresh clone on this machine at 4 threads a job, beside other runs.
+jobs it took 20 min 21 s from a fresh clone on this machine at 4 threads a job, beside other runs,
+and 795 s at the release 1.1 commit 4a89266 (flow of release 1.1) on 7 cores beside the release run.
 Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`, `make place`,
 `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make reports` (stage slack,
 cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `make detours-grt`,
@@ -163,24 +172,30 @@ signoff/trancoso_tmu.toml --record` (figures to `runs/signoff.csv`) and the proj
 (`make signoff-own`): the floorplan check, `scan-shift`, `xstate-sim`, `netlist-latency`, `reports`,
 `detours`, the hand-off views with `views-check`, the LEF pin check against release 1.0, the power
 breakdown, and last `make spoiled`, which runs each own check
-on a spoiled input where it must fail. In the release run on 8 cores the flow to the routed
-database took about 64 minutes, the ECO about 40, the sign-off command 2 h 5 min at make's
-default of 6 jobs (DRC alone 7,483 s) and the own checks about 40 minutes. It runs outside CI. Only
-SIGNOFF PASS from the command, with every own check passing, signs the block off.
+on a spoiled input where it must fail. In release 1.1's release run on 8 cores the flow to GDS
+took 50 minutes, the ECO 37, the sign-off command 2 h 7 min at make's default of 6 jobs (DRC alone
+7,624 s) and the own checks 31 minutes, 4 h 5 min in all (release 1.0: about 64, 40, 125 and 40
+minutes). It runs outside CI. Only SIGNOFF PASS from the command, with every own check passing,
+signs the block off. `FLOW_RELEASE=1.0` on the command line builds and signs off release 1.0
+instead; a build folder made for one release starts again from synthesis for the other.
 
 ## Hand-off views
 
 `make views` writes them to `build/views/` from the final layout (`make signoff` builds them after
 the ECO). They are built, not committed. The integration notes (Trancoso-TMU integration notes)
-say how to use them. In the release run:
+say how to use them. In release 1.1's release run:
 
 | View | Files | Size |
 |---|---|---|
-| GDS with the SRAM cells merged in | `trancoso_tmu.gds` | 130.5 MB |
+| GDS with the SRAM cells merged in | `trancoso_tmu.gds` | 130.3 MB |
 | LEF abstract (pins, obstructions on Metal1 to Metal5, TopMetal1 supply stripes as pins) | `trancoso_tmu.lef` | 52 kB |
-| Verilog netlist, without and with supply pins | `trancoso_tmu.v`, `trancoso_tmu_pg.v` | 22.0 MB, 24.9 MB |
-| SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 104.2 MB each |
-| standalone SDC per mode | `trancoso_tmu_{func,shift}.sdc` | 121 kB each |
+| Verilog netlist, without and with supply pins | `trancoso_tmu.v`, `trancoso_tmu_pg.v` | 22.3 MB, 25.2 MB |
+| SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 101.5 MB each |
+| standalone SDC per mode | `trancoso_tmu_{func,shift}.sdc` | 123 kB each |
 | Liberty models per mode at slow and fast, for max and min analysis | `trancoso_tmu_{func,shift}_{slow,fast}[_min].lib` | 221 to 222 kB each |
 
-`make views-check` held them to one another and to the block's own timing: 29 of 29 items passed, and 56 of 56 slacks at the probed ports agreed within 0.7 ps.
+`make views-check` held them to one another and to the block's own timing: 29 of 29 items passed,
+and 56 of 56 slacks at the probed ports agreed within 1.1 ps (release 1.0: within 0.7 ps). The LEF's
+273 pins with 460 shapes and its outline equal release 1.0's (`make lef-pins-check`), so a chip
+floorplan made for release 1.0 takes release 1.1 without change; its clock insertion delay is 37 ps
+shorter at slow (Trancoso-TMU integration notes, Clocks).
