@@ -31,9 +31,9 @@ The sign-off command ended with **SIGNOFF PASS**: 28 checks passed, DRC with the
 (862 rules, no violation) and LVS (13 of 13) among them, and six had nothing to judge. Frozen,
 rebuilt, levels and faults have nothing listed for this block, as in release 1.0. Record wrote the
 run's 16 figures to ``runs/signoff.csv`` (``--record``) without comparing them. Lock had nothing to
-compare in the clone's folder, because the locked files sit beside the project's own checkout only;
-``signoff lock`` there, on the content of the same commit, gave LOCK PASS (0 of 31 locked files
-missing or changed).
+compare in the clone's folder, because the locked files sit beside the project's own checkout only.
+There, ``signoff lock`` gave LOCK PASS (0 of 31 locked files missing or changed) and ``signoff run
+--only lock`` passed 3 of 3 items, at f1f2a22, whose files under lock are those of 4a89266.
 
 ``make signoff`` ended with exit status 0 after 4 h 05 min. Every own check passed: the floorplan
 check (13 of 13), ``scan-shift`` (8 chains of 1,640 or 1,641 flops, 3,538 cycles), ``xstate-sim``
@@ -207,8 +207,8 @@ release 1.0's is ``layout_release_1_0.png``.
 Not run or not met
 ------------------
 
-- The lock check had nothing to compare in the clone (N/A, above); ``signoff lock`` on the content
-  of the release commit stands for it.
+- The lock check had nothing to compare in the clone (N/A, above); ``signoff lock`` and ``signoff
+  run --only lock`` in the project's own checkout, on the same locked files, stand for it.
 - The ``clk`` spread at slow grew from 239 to 410 ps, and the port-register skew from 0.206 to
   0.343 ns (limit 0.5 ns). The registers below a gate come one leaf buffer after the gate's clock
   pin, which is all that the tree builder sees and balances. Hold was repaired with it, and every

@@ -12,8 +12,8 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 **Release 1.1 is signed off.** `make signoff`, run once without a break from a clean checkout of
 4a89266 (run record Release 1.1 in `runs/`), ended with SIGNOFF PASS: 28 checks passed, DRC with the
 kit's extra rules and LVS among them, and 6 had nothing to judge (lock, which had no locked files
-beside the clone and passed as `signoff lock` on the same content; frozen, rebuilt, levels, faults;
-and record, which `--record` wrote). Every own check
+beside the clone and passed as `signoff run --only lock` on the same locked files; frozen, rebuilt,
+levels, faults; and record, which `--record` wrote). Every own check
 passed (floorplan, scan shift, X-state, netlist latency, reports, detours, views and `views-check`,
 LEF pins against release 1.0, power breakdown), and each failed on its spoiled input as it must.
 `signoff run --release` on the same layout also gave SIGNOFF PASS, with 29 checks.
