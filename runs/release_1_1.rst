@@ -213,5 +213,10 @@ Not run or not met
   0.343 ns (limit 0.5 ns). The registers below a gate come one leaf buffer after the gate's clock
   pin, which is all that the tree builder sees and balances. Hold was repaired with it, and every
   port group stays under its 500 ps spread bar.
+- Release 1.0 at later commits: ``make route FLOW_RELEASE=1.0`` from a clean clone of f1f2a22 (55
+  minutes, 8 threads) gave databases with the same checksums as release 1.0's release build (flow of
+  87a99a8) at floorplan (``58d41554f8f0023407ab``), global placement, detailed placement, clock tree,
+  global routing and detailed routing (``a854b67c1bbe8752f5d8``), as the flow's logs print them. Its
+  ECO, GDS and sign-off were not run again.
 - Power is reported at the typical corner with activity from a simulation without cell delays, so
   glitch power is left out, as sign-off notes; the same holds for release 1.0's figure.

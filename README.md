@@ -21,8 +21,10 @@ The block draws 103.9 mW at the workload (release 1.0: 133.4 mW), and its clock 
 (52.3 mW).
 
 **Release 1.0 stays signed off** at its commit. In later checkouts `FLOW_RELEASE=1.0` selects its
-flow settings; that selection has not been run to sign-off since (CI ran it through placement at
-e8bb9b9, when it was the default). `make signoff`, run once
+flow settings: `make route FLOW_RELEASE=1.0` from a clean clone of f1f2a22 gave the same databases
+as release 1.0's release run (flow of 87a99a8) at every stage from floorplan to detailed routing, by
+the checksums that the flow prints for each. The ECO and sign-off of that selection were not run
+again. `make signoff`, run once
 without a break from a clean checkout of 88469c5 (run record Release 1.0 rerun), ended with SIGNOFF
 PASS and the figures of the release run at 0587afa (run record Release 1.0): 29 checks passed, DRC
 with the kit's extra rules and LVS among them, and 5 had nothing to judge (frozen, rebuilt, levels,
