@@ -10,7 +10,8 @@
 
 # With CLOCK_GATE_TREE set, a gate whose registers do not fit one such group drives a small tree
 # instead: its registers are cut into leaves of at most 8 within CLOCK_GATE_SPAN, each leaf gets a
-# CLOCK_GATE_BUFFER, and one gate copy drives at most 8 of those buffers within CLOCK_GATE_TREE_SPAN.
+# CLOCK_GATE_BUFFER, and one gate copy drives at most CLOCK_GATE_TREE_FANOUT (default 8) of those
+# buffers within CLOCK_GATE_TREE_SPAN.
 # The tree above the gates then sees one sink for up to 64 registers, and the buffers below a gate
 # switch only in the cycles that it is enabled. A gate's clock pin then comes ahead of its registers
 # by the tree's depth, which its enable loses from the gating check, so the gates named in
@@ -104,8 +105,9 @@ proc build_gate_tree {gate points} {
     lappend leaves [list [$buffer findITerm A] {*}$centre]
   }
 
+  set tree_fanout [expr {[info exists ::env(CLOCK_GATE_TREE_FANOUT)] ? $::env(CLOCK_GATE_TREE_FANOUT) : 8}]
   set index 0
-  foreach group [split_sinks $leaves 8 $tree_span] {
+  foreach group [split_sinks $leaves $tree_fanout $tree_span] {
     if {$index == 0} {
       set copy $gate
       set net $gated_net

@@ -143,3 +143,113 @@ proc split_clock_leaves {span_um prefix} {
   }
   puts "Clock leaves: $split_nets nets over $span_um um split with $buffers buffers"
 }
+
+# Gates and the registers below them
+# Result: list of {gate clock_iterm register_iterms} for every clock gate reached from the net.
+proc gated_groups {net} {
+  set groups {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq "sg13g2_slgcp_1"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend groups [list $inst $iterm [dict get [walk_tree $gated] registers]]
+        }
+      } elseif {[$master getType] ne "BLOCK" && [is_tree_cell $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+# Move gates within the tree so that their registers arrive with the free registers, at the late
+# arrival of the session's corners. A gate whose registers come early by more than the tolerance gets
+# sg13g2_buf_1 in front of its clock pin, or two in a row when it is early by more than 0.18 ns. One that comes late moves to the net above its leaf buffer
+# where that brings it closer and the net has room under the fanout limit of 8. The new buffers
+# overlap their gates until the next detailed placement.
+proc gate_errors {root} {
+  set target [mean_arrival [dict get [walk_tree $root 0] registers]]
+  set errors {}
+  foreach group [gated_groups $root] {
+    lassign $group gate clock_pin registers
+    if {[llength $registers]} {
+      lappend errors [list $gate $clock_pin [expr {[mean_arrival $registers] - $target}]]
+    }
+  }
+  return [list $target $errors]
+}
+
+proc error_range {errors} {
+  set values [lsort -real [lmap entry $errors {lindex $entry 2}]]
+  set count [llength $values]
+  return [format "5%% %.3f, 95%% %.3f ns" [lindex $values [expr {int(0.05 * $count)}]] \
+    [lindex $values [expr {int(0.95 * $count)}]]]
+}
+
+proc balance_gated_registers {clock tolerance} {
+  set block [ord::get_db_block]
+  set root [$block findNet $clock]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  lassign [gate_errors $root] target errors
+  if {![llength $errors]} {
+    return
+  }
+  set before [error_range $errors]
+
+  set moved 0
+  set delayed 0
+  foreach entry $errors {
+    lassign $entry gate clock_pin error
+    set net [$clock_pin getNet]
+    if {$error < -$tolerance} {
+      # about 0.12 ns a buffer at slow
+      set count [expr {$error < -0.18 ? 2 : 1}]
+      set box [$gate getBBox]
+      for {set index 1} {$index <= $count} {incr index} {
+        set name "[$gate getName]_clock_delay[expr {$index > 1 ? $index : {}}]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set delayed_net [odb::dbNet_create $block ${name}_net]
+        $delayed_net setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $delayed_net
+        [$buffer findITerm X] connect $delayed_net
+      }
+      incr delayed
+    } elseif {$error > $tolerance} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_tree_cell [[$driver getInst] getMaster]]} {
+        continue
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {$parent eq "NULL" || [llength [$parent getITerms]] > 8 || [$parent getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set gain [expr {[late_arrival $driver] - [late_arrival [$parent getFirstOutput]]}]
+      if {abs($error - $gain) < $error} {
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        incr moved
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  lassign [gate_errors $root] target errors
+  puts [format "Gate balance %s: %d gates, error to the free registers %s before, %s after; %d moved up a level, %d delayed; free registers at %.3f ns" \
+    $clock [llength $errors] $before [error_range $errors] $moved $delayed $target]
+}

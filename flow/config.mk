@@ -123,7 +123,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # gate a small tree of its own, clusters the gates eight to a leaf and sizes the tree's leaves at
 # sg13g2_buf_4 with repeaters every 200 um, and repairs setup to the margin of release 1.0. The run records in runs/ give the figures behind each setting.
 FLOW_RELEASE ?= 1.1
-ifeq ($(FLOW_RELEASE),1.1)
+ifneq ($(filter 1.1 1.2,$(FLOW_RELEASE)),)
 export PIN_PLACEMENT = fixed
 export CLOCK_GATE_TREE = 1
 # The enable of the pixel accept gate comes from s_pix_tvalid through the 3.3 ns input budget and
@@ -142,5 +142,29 @@ export ECO_MACRO_OUTPUT_CAP = 0.051
 # about 135 ps at typical, from the slow-to-typical slew ratio of the tree's leaves (1.56)
 export ECO_CLOCK_PIN_SLEW = 0.21
 else ifneq ($(FLOW_RELEASE),1.0)
-$(error FLOW_RELEASE is $(FLOW_RELEASE), 1.0 or 1.1 wanted)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), 1.0, 1.1 or 1.2 wanted)
+endif
+
+# release 1.2
+# The 133 MHz grade on the same silicon. FLOW_RELEASE = 1.2 keeps the clock plan of release 1.1 and
+# times the block at 7.5 ns from synthesis to the ECO, so that the 120 MHz figures carry 0.833 ns
+# more. Each SRAM clock gets a lead of its own, and the gates' clock pins are moved within the tree
+# so that the registers under them arrive with the free registers.
+ifeq ($(FLOW_RELEASE),1.2)
+export SDC_FILE = $(TMU_ROOT)/constraints/flow_133.sdc
+export TMU_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export SETUP_SLACK_MARGIN = 0.3
+export ECO_SETUP_MARGIN = 0.3
+# Leads by macro, from release 1.1's layout timed at 7.5 ns: the variance read path is the block's
+# worst (-0.036 ns at slow) with 1.05 ns on its inputs, the cell buffers read at +0.29 to +0.44 ns
+# with 3.5 ns on their inputs, and every read path holds by 1.6 ns at fast. The mean banks keep 0.4,
+# since the setup of their inputs (+0.18 ns) binds as much as their reads.
+export MACRO_CLOCK_LEADS = u_variance/u_macro 0.85 u_cell_buffer_0/u_macro 0.7 u_cell_buffer_1/u_macro 0.7 \
+  u_cell_buffer_2/u_macro 0.7
+# A gate's delay grows with the leaf buffers that it drives (0.25 ns for two, 0.42 ns for eight at
+# slow in release 1.1), so a gate copy drives four at most.
+export CLOCK_GATE_TREE_FANOUT = 4
+export CLOCK_BALANCE = 1
+export CLOCK_BALANCE_TOLERANCE = 0.06
 endif

@@ -19,14 +19,29 @@ puts [format "cfg_clk tree: %d buffers and gates, %d register clock pins, mean a
   [llength [dict get $bus_tree drivers]] [llength [dict get $bus_tree registers]] \
   [mean_arrival [dict get $bus_tree registers]]]
 
+# Gated registers
+# The tree builder balances a gate's clock pin with the free registers, but the registers below the
+# gate come a gate and a leaf buffer later, by 0.2 to 0.7 ns with the gate's load. With CLOCK_BALANCE
+# set, each gate whose registers miss the free registers' mean arrival by more than the tolerance is
+# moved: a late one to the tree net that brings its registers closest, an early one behind a buffer.
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne "" && $::env(CLOCK_BALANCE)} {
+  split_clock_leaves $::env(CLOCK_LEAF_SPAN) clock_leaf_cts
+  estimate_parasitics -placement
+  foreach clock {clk cfg_clk} {
+    balance_gated_registers $clock $::env(CLOCK_BALANCE_TOLERANCE)
+  }
+}
+
 # Macro clocks
 # Each SRAM's clock pins are joined, through one buffer at the macro, to the branch of the clk tree
-# that brings them closest to MACRO_CLOCK_LEAD ahead of the registers that capture the macro's
-# outputs. The early clock lengthens the read path and shortens the input hold that the SRAMs need.
+# that brings them closest to their lead ahead of the registers that capture the macro's outputs.
+# MACRO_CLOCK_LEADS gives the lead by macro instance, and MACRO_CLOCK_LEAD for the rest. The early clock lengthens the read path and shortens the input hold that the SRAMs need.
 set macro_lead $::env(MACRO_CLOCK_LEAD)
+set macro_leads [expr {[info exists ::env(MACRO_CLOCK_LEADS)] ? $::env(MACRO_CLOCK_LEADS) : {}}]
 set branches {}
+# the delay buffers in front of gates serve one gate each
 foreach driver [dict get [walk_tree [$block findNet clk] 0] drivers] {
-  if {[[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {[[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1" && ![string match *_clock_delay* [[$driver getInst] getName]]} {
     lappend branches $driver
   }
 }
@@ -88,7 +103,8 @@ foreach entry $macros {
   if {![llength $capture]} {
     error "Macro clock $name: no register captures the macro's outputs"
   }
-  set target [expr {[mean_arrival $capture] - $macro_lead}]
+  set lead [expr {[dict exists $macro_leads $name] ? [dict get $macro_leads $name] : $macro_lead}]
+  set target [expr {[mean_arrival $capture] - $lead}]
 
   # buffer just outside the macro edge that holds the clock pins
   lassign [pin_xy [lindex $clock_pins 0]] pin_x pin_y
@@ -135,7 +151,7 @@ foreach entry $macros {
     set buffer_delay [expr {$buffer_delay + $error}]
   }
   puts [format "Macro clock %s: capture registers %.3f ns, clock pins %.3f ns, lead %.3f ns, from %s" \
-    $name [expr {$target + $macro_lead}] $reached [expr {$target + $macro_lead - $reached}] \
+    $name [expr {$target + $lead}] $reached [expr {$target + $lead - $reached}] \
     [[$best getInst] getName]]
 }
 
