@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
-"""Write each speed grade's SDC from its one source.
+"""Write each speed grade's SDC and design description from their one source.
 
 The functional constraints and the flow's constraints each have one source under constraints/source,
 which times the block from a Tcl variable clk_period. A grade's file is that text after a line that
 sets clk_period, so that every figure that follows the clock period comes from the grade and none is
-left at another grade's value.
+left at another grade's value. The 133 MHz design description is design.json with that grade's clock
+periods and functional SDC.
 
-    python3 constraints/write_sdc.py            write the files into constraints/
+    python3 constraints/write_sdc.py            write the files
     python3 constraints/write_sdc.py --check    exit 1 if a committed file differs from its source
 """
 import argparse
+import json
 import pathlib
 import sys
 
@@ -39,6 +41,26 @@ def text_for(source, grade):
     return header + body
 
 
+# (source, grade, written file, functional SDC of the grade)
+DESIGNS = [
+    ("design.json", "133 MHz", "design_133.json", "constraints/func_133.sdc"),
+]
+
+
+def design_for(source, grade, sdc):
+    # JSON has no comments, so the written file cannot say where it comes from; the README does.
+    design = json.loads((ROOT / source).read_text())
+    period = GRADES[grade]
+    periods = {"clk": period, "cfg_clk": 2 * period}
+    clocks = [clock for clock in design["clocks"] if clock["port"] in periods]
+    if len(clocks) != len(periods):
+        raise SystemExit(f"FAIL: {source} does not list the clocks {', '.join(periods)}")
+    for clock in clocks:
+        clock["period_ns"] = clock["target_ns"] = periods[clock["port"]]
+    design["flow"]["sdc"] = [sdc]
+    return json.dumps(design, indent=2) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare instead of writing")
@@ -46,8 +68,9 @@ def main():
                         help="folder that holds the written files (default: the project)")
     args = parser.parse_args()
     stale = []
-    for source, grade, target in FILES:
-        text = text_for(source, grade)
+    written = [(text_for(source, grade), grade, target) for source, grade, target in FILES]
+    written += [(design_for(source, grade, sdc), grade, target) for source, grade, target, sdc in DESIGNS]
+    for text, grade, target in written:
         path = args.root / target
         if args.check:
             if not path.is_file() or path.read_text() != text:
@@ -60,7 +83,7 @@ def main():
         if stale:
             print("FAIL: differs from its source: " + ", ".join(stale))
             sys.exit(1)
-        print(f"sdc: {len(FILES)} files match their sources")
+        print(f"sdc: {len(written)} files match their sources")
 
 
 if __name__ == "__main__":
