@@ -78,8 +78,9 @@ set_input_delay {*}$bus_clock -min 0.0 [get_ports cfg_rst_n]
 # rst_n asserts asynchronously and is released through tmu_reset_sync, so its paths are held to one
 # clk period instead of to an edge. The bounds are read from the clocks, so that they follow the grade.
 set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from [get_ports rst_n]
-# cfg_rst_n likewise, held to one cfg_clk period.
-set_max_delay [get_property [get_clocks cfg_clk] period] -ignore_clock_latency -from [get_ports cfg_rst_n]
+# cfg_rst_n likewise, held to one cfg_clk period. The timer gives a generated clock its period only
+# when it first updates timing, and 0 before, so the bound is taken as twice the clk period.
+set_max_delay [expr {2 * [get_property [get_clocks clk] period]}] -ignore_clock_latency -from [get_ports cfg_rst_n]
 
 # Hold does not apply to an asynchronous input. The synchronizers absorb any release time.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
