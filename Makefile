@@ -11,6 +11,7 @@ include scripts/views.mk
 include scripts/pins.mk
 include scripts/power_estimate.mk
 include scripts/power_report.mk
+include scripts/constraints.mk
 
 .PHONY: all test model-test cases bench mutants early ci signoff signoff-own spoiled power-sources
 
@@ -35,7 +36,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
 # the checks that every landing runs
-ci: model-test mutants early check-floorplan check-floorplan-spoiled
+ci: model-test sdc-check mutants early reset-bounds-synth check-floorplan check-floorplan-spoiled
 
 test: ci
 
@@ -44,7 +45,7 @@ test: ci
 # even when an earlier one fails, and any failure fails the target.
 # The run's figures go to runs/signoff.csv (--record), the table of the run record.
 SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency reports detours views views-check \
-  lef-pins-check power-report spoiled
+  lef-pins-check power-report sdc-check reset-bounds spoiled
 
 # every target in turn, failing at the end if any failed
 run_each = status=0; \
@@ -56,7 +57,7 @@ run_each = status=0; \
 # Each own check once more on a spoiled input, where it must fail
 SPOILED = check-floorplan-spoiled floorplan-plan-spoiled scan-shift-spoiled xstate-sim-spoiled \
   netlist-latency-spoiled reports-spoiled detours-spoiled views-check-spoiled lef-pins-check-spoiled \
-  power-report-spoiled
+  power-report-spoiled sdc-check-spoiled reset-bounds-spoiled
 
 signoff: eco
 	status=0; \
