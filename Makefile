@@ -1,6 +1,8 @@
 # Trancoso-TMU: tests, implementation and sign-off
 
-SIGNOFF_CONFIG = signoff/trancoso_tmu.toml
+include scripts/grade.mk
+
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CORES ?= 6
 
 include flow/flow.mk
@@ -41,27 +43,44 @@ ci: model-test sdc-check mutants early reset-bounds-synth check-floorplan check-
 test: ci
 
 # sign-off of the final layout
-# The command first, then the project's own checks of what it does not measure. Every check runs
-# even when an earlier one fails, and any failure fails the target.
-# The run's figures go to runs/signoff.csv (--record), the table of the run record.
-SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency reports detours views views-check \
-  lef-pins-check power-report sdc-check reset-bounds spoiled
+# The command at both grades first, then the project's own checks of what it does not measure, those
+# that take the grade at both (TARGET@GRADE). Every check runs even when an earlier one fails, and any
+# failure fails the target. The runs' figures go to runs/signoff.csv (--record), the table of the run
+# record, each configuration under its own name.
+graded = $(foreach grade,$(GRADES),$(1)@$(grade))
+
+SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency $(call graded,reports) detours views views-check \
+  lef-pins-check $(call graded,power-report) sdc-check reset-bounds spoiled
 
 # every target in turn, failing at the end if any failed
 run_each = status=0; \
-	for target in $(1); do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	for entry in $(1); do \
+	  case $$entry in *@*) set -- $${entry%@*} GRADE=$${entry\#*@};; *) set -- $$entry;; esac; \
+	  $(MAKE) --no-print-directory "$$@" || { echo "$$entry: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
 # Each own check once more on a spoiled input, where it must fail
 SPOILED = check-floorplan-spoiled floorplan-plan-spoiled scan-shift-spoiled xstate-sim-spoiled \
-  netlist-latency-spoiled reports-spoiled detours-spoiled views-check-spoiled lef-pins-check-spoiled \
-  power-report-spoiled sdc-check-spoiled reset-bounds-spoiled
+  netlist-latency-spoiled $(call graded,reports-spoiled) detours-spoiled $(call graded,views-check-spoiled) \
+  lef-pins-check-spoiled $(call graded,power-report-spoiled) sdc-check-spoiled reset-bounds-spoiled
+
+# The two configurations run side by side, on 7 cores each by default.
+SIGNOFF_CORES_120 ?= 7
+SIGNOFF_CORES_133 ?= 7
+SIGNOFF_LOGS = build/signoff-logs
 
 signoff: eco
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/trancoso_tmu.toml -j $(SIGNOFF_CORES_120) --record > $(SIGNOFF_LOGS)/trancoso_tmu.log 2>&1 & first=$$!; \
+	signoff run signoff/trancoso_tmu_133.toml -j $(SIGNOFF_CORES_133) --record > $(SIGNOFF_LOGS)/trancoso_tmu_133.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	for name in trancoso_tmu trancoso_tmu_133; do \
+	  tail -n 3 $(SIGNOFF_LOGS)/$$name.log; \
+	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 

@@ -83,7 +83,7 @@ if {$clock_power eq ""} {
 }
 
 # report
-set title "Clock tree, $mode mode, $corner corner"
+set title "Clock tree, $grade_name, $mode mode, $corner corner"
 set text "$title\n[string repeat = [string length $title]]\n\n$session_note\n\n"
 append text "Clock cells are the buffers, inverters and gates that drive register clock pins, directly or\n"
 append text "through other such cells. Areas in um2.\n\n"

@@ -133,7 +133,8 @@ foreach register $clones {
 
 # report
 set header {Register Holds Bits "Loads per bit" "Through buffers" "Slack (ns)" "Worst endpoint"}
-set text "Broadcast and cloned registers\n==============================\n\n$session_note\n\n"
+set title "Broadcast and cloned registers, $grade_name"
+set text "$title\n[string repeat = [string length $title]]\n\n$session_note\n\n"
 append text "Loads are the input pins on a bit's net, the largest over the register's bits. The second\n"
 append text "figure counts through buffers to the real loads. Slack is the worst setup slack of the paths\n"
 append text "that start at the register.\n\n"

@@ -52,12 +52,25 @@ proc register_name {instance_name} {
   return $stem
 }
 
+# speed grade
+# One layout is signed off at two grades, and only the functional mode's SDC differs between them.
+set grade [setting REPORT_GRADE 120]
+set grades {
+  120 {suffix "" name "120 MHz" period 8.333}
+  133 {suffix _133 name "133 MHz" period 7.5}
+}
+if {![dict exists $grades $grade]} {
+  fail "REPORT_GRADE is $grade, one of [dict keys $grades] wanted"
+}
+set grade_suffix [dict get $grades $grade suffix]
+set grade_name "[dict get $grades $grade name] grade"
+
 # inputs
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results [setting REPORT_RESULTS $root/build/flow/results/ihp-sg13g2/trancoso_tmu/base]
 set odb_file [file normalize [setting REPORT_ODB $results/6_final.odb]]
-set spef [setting SPEF $root/build/signoff/trancoso_tmu/parasitics]
-set report_dir [file normalize [setting REPORT_DIR $root/build/reports]]
+set spef [setting SPEF $root/build/signoff/trancoso_tmu$grade_suffix/parasitics]
+set report_dir [file normalize [setting REPORT_DIR $root/build/reports$grade_suffix]]
 set corner [setting REPORT_CORNER slow]
 set mode [setting REPORT_MODE func]
 set platform_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
@@ -72,7 +85,7 @@ if {![dict exists $corner_views $corner]} {
   fail "REPORT_CORNER is $corner, slow or fast wanted"
 }
 lassign [dict get $corner_views $corner] cell_view macro_view
-set sdc_file $root/constraints/$mode.sdc
+set sdc_file $root/constraints/[expr {$mode eq "func" ? "func$grade_suffix" : $mode}].sdc
 foreach file [list $odb_file $sdc_file] {
   if {![file readable $file]} {
     fail "cannot read $file"
@@ -106,6 +119,9 @@ foreach file $liberty_files {
 set ::clock_tree_built 1
 if {[catch {source $sdc_file} message]} {
   fail "$sdc_file: $message"
+}
+if {$mode eq "func" && abs([get_property [get_clocks clk] period] - [dict get $grades $grade period]) > 0.001} {
+  fail "$sdc_file sets clk to [get_property [get_clocks clk] period] ns, not the $grade_name's period"
 }
 set_operating_conditions -analysis_type on_chip_variation
 
@@ -149,6 +165,6 @@ if {$spef eq "placement"} {
   set parasitics "extracted, from [repository_path $spef_file]"
 }
 
-set session_note "Database [repository_path $odb_file], $corner corner ($cell_view, SRAMs $macro_view), mode $mode\
-  ([file tail $sdc_file]), propagated clocks, parasitics $parasitics."
+set session_note "Database [repository_path $odb_file], $grade_name, $corner corner ($cell_view, SRAMs $macro_view),\
+  mode $mode ([file tail $sdc_file]), propagated clocks, parasitics $parasitics."
 puts $session_note

@@ -52,7 +52,7 @@ foreach row [lrange $rows 0 [expr {$shown - 1}]] {
   lassign $row pin cell driver distance slew
   lappend table [list $pin [format %.3f $slew] [format %.0f $distance] $cell $driver]
 }
-set text "SRAM input pins, $corner corner, mode $mode\n"
+set text "SRAM input pins, $grade_name, $corner corner, mode $mode\n"
 append text [string repeat = [expr {[string length $text] - 1}]]\n\n
 append text "$session_note\n\n"
 append text "[llength $rows] connected input pins; $far driven from over $long_um um away\

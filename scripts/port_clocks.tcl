@@ -134,7 +134,7 @@ foreach name [lsort $macro_names] {
 }
 
 # report
-set title "Clock arrival, $mode mode, $corner corner"
+set title "Clock arrival, $grade_name, $mode mode, $corner corner"
 set text "$title\n[string repeat = [string length $title]]\n\n$session_note\n\n"
 append text "Arrival is the late arrival of the rising clock edge at the clock pin, in ns, with the 5% late\n"
 append text "derate. Spread is the largest less the smallest, in ps.\n\n"

@@ -1,13 +1,14 @@
 # Power breakdown by cell class, unit and clock gate
 
-POWER_SIGNOFF ?= build/signoff/trancoso_tmu
+# The grade's whole sign-off run gives the table, activity and netlist.
+POWER_SIGNOFF ?= $(SIGNOFF_DIR)
 POWER_TABLE ?= $(POWER_SIGNOFF)/power/instances.tsv
 POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_NETLIST ?= $(POWER_SIGNOFF)/layout/final.v
-POWER_REPORT ?= build/power-report/power.rst
-POWER_TITLE ?= Power breakdown
+POWER_REPORT ?= build/power-report$(GRADE_SUFFIX)/power.rst
+POWER_TITLE ?= Power breakdown, $(GRADE) MHz grade
 POWER_RUN ?=
-POWER_SPOILED = build/spoiled/power-report
+POWER_SPOILED = build/spoiled/power-report$(GRADE_SUFFIX)
 PYTHON_EXE ?= python3
 POWER_BREAKDOWN = $(PYTHON_EXE) scripts/power_breakdown.py
 

@@ -127,7 +127,8 @@ foreach stage $stages {
 
 # report
 set header {Stage Registers "Slack in (ns)" "Endpoint in" "Slack out (ns)" "Endpoint out"}
-set text "Stage slack\n===========\n\n$session_note\n\n"
+set title "Stage slack, $grade_name"
+set text "$title\n[string repeat = [string length $title]]\n\n$session_note\n\n"
 append text "Slack in is the worst setup slack of the paths that end at the D pins of the stage's registers,\n"
 append text "slack out the worst of the paths that start at them.\n\n"
 append text [rst_table $header $rows]\n\n
