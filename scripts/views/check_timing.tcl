@@ -2,6 +2,7 @@
 
 set side $::env(VIEWS_SIDE)
 set mode $::env(VIEWS_MODE)
+set sdc_name [expr {[info exists ::env(VIEWS_SDC_NAME)] ? $::env(VIEWS_SDC_NAME) : $mode}]
 set corner $::env(VIEWS_CORNER)
 set check_dir $::env(VIEWS_CHECK_DIR)
 file mkdir $check_dir
@@ -48,7 +49,7 @@ if {$side eq "block"} {
 # The mode's clocks, uncertainty, exceptions and port delays, the same on both sides. Port delays
 # count from the clock port here, since the reference registers exist only inside the block. The
 # model carries no derate and no driving cell, so neither does the block here.
-set stream [open $::env(VIEWS_DIR)/trancoso_tmu_$mode.sdc]
+set stream [open $::env(VIEWS_DIR)/trancoso_tmu_$sdc_name.sdc]
 set lines [split [read $stream] "\n"]
 close $stream
 set probe_lines {}
@@ -58,14 +59,14 @@ foreach line $lines {
   }
   lappend probe_lines [regsub {\s-reference_pin \[get_pins \{[^\}]*\}\]} $line ""]
 }
-set probe_sdc $check_dir/probe_${side}_${mode}_$corner.sdc
+set probe_sdc $check_dir/probe_${side}_${sdc_name}_$corner.sdc
 set stream [open $probe_sdc w]
 puts $stream [join $probe_lines "\n"]
 close $stream
 read_sdc $probe_sdc
 
 # slack
-set stream [open $check_dir/${side}_${mode}_$corner.tsv w]
+set stream [open $check_dir/${side}_${sdc_name}_$corner.tsv w]
 foreach name $::env(VIEWS_PROBES_$mode) {
   set port [get_ports $name]
   set from_to [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]

@@ -210,7 +210,7 @@ def check_static(args):
                + (f"; direction differs: {listed(wrong)}" if wrong else ""))
 
     # SDC
-    for mode in args.modes:
+    for mode in args.sdcs or args.modes:
         path = os.path.join(views, f"{top_name}_{mode}.sdc")
         if not os.path.isfile(path):
             result(False, f"sdc {mode}", f"no {path}")
@@ -336,6 +336,7 @@ parser.add_argument("--views", required=True)
 parser.add_argument("--lef")
 parser.add_argument("--wrapper")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+parser.add_argument("--sdcs", nargs="+", help="SDC of each grade and mode (default: one per mode)")
 parser.add_argument("--lib-corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--spef-corners", nargs="+", default=["slow", "fast", "typ"])
 parser.add_argument("--timing", action="store_true")

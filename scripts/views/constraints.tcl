@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] .. repository_path.tcl]
 set ::clock_tree_built 1
 source $::env(VIEWS_MODE_SDC)
 
-set raw $::env(VIEWS_DIR)/work/$::env(VIEWS_MODE).sdc
+set name $::env(VIEWS_SDC_NAME)
+set raw $::env(VIEWS_DIR)/work/$name.sdc
 file mkdir [file dirname $raw]
 write_sdc -no_timestamp -digits 4 $raw
 
@@ -14,8 +15,8 @@ write_sdc -no_timestamp -digits 4 $raw
 set stream [open $raw]
 set body [read $stream]
 close $stream
-set stream [open $::env(VIEWS_DIR)/trancoso_tmu_$::env(VIEWS_MODE).sdc w]
-puts $stream "# Trancoso-TMU, mode $::env(VIEWS_MODE), written from [file tail $::env(VIEWS_MODE_SDC)] on [repository_path $::env(VIEWS_ODB)]"
+set stream [open $::env(VIEWS_DIR)/trancoso_tmu_$name.sdc w]
+puts $stream "# Trancoso-TMU, mode $::env(VIEWS_MODE), $::env(VIEWS_GRADE), written from [file tail $::env(VIEWS_MODE_SDC)] on [repository_path $::env(VIEWS_ODB)]"
 puts $stream "# Port delays count from the register clock pin nearest the mean clock arrival at the $corner corner"
 puts $stream "# (-reference_pin), so this file applies to this netlist only."
 puts -nonewline $stream $body
