@@ -152,9 +152,11 @@ and KLayout's Python module (`$PYTHON_EXE`).
 
     make ci
 
-This runs the model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through detailed placement, `signoff run --early` on the placed database, the floorplan check and
-its run on spoiled settings. `.ci/run` calls it with an empty HOME, as two jobs so that the RTL
+This runs the model checks, `make sdc-check` (each grade's SDC and `design_133.json` equal what
+`constraints/write_sdc.py` writes from their sources), `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on
+the placed database, the reset-bound check on the synthesized netlist, the floorplan check and its
+run on spoiled settings. `.ci/run` calls it with an empty HOME, as two jobs so that the RTL
 checks run while the flow places the block. In one job it took 1,588 s in CI at 7032daa; as two
 jobs it took 20 min 21 s from a fresh clone on this machine at 4 threads a job, beside other runs,
 and 795 s at the release 1.1 commit 4a89266 (flow of release 1.1) on 7 cores beside the release run.
@@ -163,23 +165,41 @@ Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`, 
 cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `make detours-grt`,
 `make detours`, `make spoiled`, `make views`, `make views-check`, `make layout-picture`,
 `make power-sources`, `make power-estimate` (workload power of any stage's database),
-`make power-report` (power by cell class, unit and clock gate), `make lef-pins-check`.
+`make power-report` (power by cell class, unit and clock gate), `make lef-pins-check`,
+`make sdc` (writes the grades' SDC and `design_133.json`), `make reset-bounds`, `make doc-reports`
+(copies the stage table and the register list into `doc/`). `GRADE=133` selects the 133 MHz grade
+for the sign-off configuration, the reports and the power breakdown, whose outputs then go to
+`build/signoff/trancoso_tmu_133/`, `build/reports_133/`, `build/power-report_133/` and
+`doc/*_133.rst`. The default is `GRADE=120`.
 
 ## Sign-off
 
     make signoff
 
-rebuilds the block from a clean checkout to GDS, runs the two ECO rounds, then `signoff run
-signoff/trancoso_tmu.toml --record` (figures to `runs/signoff.csv`) and the project's own checks
-(`make signoff-own`): the floorplan check, `scan-shift`, `xstate-sim`, `netlist-latency`, `reports`,
-`detours`, the hand-off views with `views-check`, the LEF pin check against release 1.0, the power
-breakdown, and last `make spoiled`, which runs each own check
-on a spoiled input where it must fail. In release 1.1's release run on 8 cores the flow to GDS
-took 50 minutes, the ECO 37, the sign-off command 2 h 7 min at make's default of 6 jobs (DRC alone
-7,624 s) and the own checks 31 minutes, 4 h 5 min in all (release 1.0: about 64, 40, 125 and 40
-minutes). It runs outside CI. Only SIGNOFF PASS from the command, with every own check passing,
-signs the block off. `FLOW_RELEASE=1.0` on the command line builds and signs off release 1.0
-instead; a build folder made for one release starts again from synthesis for the other.
+rebuilds the block from a clean checkout to GDS and runs the two ECO rounds. The one layout is then
+signed off at two speed grades, side by side: `signoff run signoff/trancoso_tmu.toml --record` at
+120 MHz (`clk` 8.333 ns, `constraints/func.sdc`) and `signoff run signoff/trancoso_tmu_133.toml
+--record` at 133 MHz (`clk` 7.5 ns, `constraints/func_133.sdc`, `design_133.json`), on 7 cores each
+(`SIGNOFF_CORES_120`, `SIGNOFF_CORES_133`), with their logs in `build/signoff-logs/`. Both
+configurations include `signoff/trancoso_tmu_common.toml`, which holds the tables that the grades
+share, and each records its figures under its own name in `runs/signoff.csv`. The `shift` mode is
+the same at both grades. `design_133.json` is written by `constraints/write_sdc.py` from
+`design.json` and is not edited by hand.
+
+The project's own checks follow (`make signoff-own`): the floorplan check, `scan-shift`,
+`xstate-sim`, `netlist-latency`, `reports` at both grades, `detours`, the hand-off views with
+`views-check`, the LEF pin check against release 1.0, the power breakdown at both grades,
+`sdc-check`, `reset-bounds`, and last `make spoiled`, which runs each own check on a spoiled input
+where it must fail, those that take the grade at both. `reset-bounds` holds the release bound of
+each reset port (`set_max_delay` from `rst_n` and `cfg_rst_n`) to the shortest period of the clocks
+whose registers the port reaches, in the functional SDC of each grade, so `rst_n` is held to the
+`clk` period and `cfg_rst_n` to the `cfg_clk` period. In release 1.1's release run on 8 cores
+the flow to GDS took 50 minutes, the ECO 37, the sign-off command 2 h 7 min at make's default of
+6 jobs (DRC alone 7,624 s) and the own checks 31 minutes, 4 h 5 min in all (release 1.0: about 64,
+40, 125 and 40 minutes). It runs outside CI. Only SIGNOFF PASS from the command at both grades,
+with every own check passing, signs the block off. `FLOW_RELEASE=1.0` on the command line builds
+and signs off release 1.0 instead; a build folder made for one release starts again from synthesis
+for the other.
 
 ## Hand-off views
 
@@ -193,9 +213,12 @@ say how to use them. In release 1.1's release run:
 | LEF abstract (pins, obstructions on Metal1 to Metal5, TopMetal1 supply stripes as pins) | `trancoso_tmu.lef` | 52 kB |
 | Verilog netlist, without and with supply pins | `trancoso_tmu.v`, `trancoso_tmu_pg.v` | 22.3 MB, 25.2 MB |
 | SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 101.5 MB each |
-| standalone SDC per mode | `trancoso_tmu_{func,shift}.sdc` | 123 kB each |
+| standalone SDC per grade and mode | `trancoso_tmu_{func,shift}.sdc`, and `trancoso_tmu_func_133.sdc` for 133 MHz | 123 kB each (func and shift) |
 | Liberty models per mode at slow and fast, for max and min analysis | `trancoso_tmu_{func,shift}_{slow,fast}[_min].lib` | 221 to 222 kB each |
 
+Only the functional SDC differs between the grades. The GDS, LEF, netlists, SPEF and the Liberty
+models, which are written from the 120 MHz SDC, serve both. `make views-check` also times the probed
+ports with the 133 MHz SDC, on the block and on its models. In release 1.1, before the grades,
 `make views-check` held them to one another and to the block's own timing: 29 of 29 items passed,
 and 56 of 56 slacks at the probed ports agreed within 1.1 ps (release 1.0: within 0.7 ps). The LEF's
 273 pins with 460 shapes and its outline equal release 1.0's (`make lef-pins-check`), so a chip
