@@ -23,11 +23,16 @@ FLOW_SETTINGS = flow/config.mk constraints/flow.sdc constraints/flow_133.sdc \
 FLOW_STAMP = $(FLOW_RESULTS)/settings.stamp
 
 # The release's settings are make variables, so the stamp also follows a record of the release that
-# built the variant, rewritten only when it changes.
+# built the variant. The record is rewritten only when it changes, and only on the way to a flow
+# target, so that a report or check run at another release leaves the variant alone.
 FLOW_RELEASE_RECORD = $(FLOW_RESULTS)/flow_release.txt
-$(shell mkdir -p $(FLOW_RESULTS) && { test "$$(cat $(FLOW_RELEASE_RECORD) 2>/dev/null)" = "$(FLOW_RELEASE)" \
-  || echo "$(FLOW_RELEASE)" > $(FLOW_RELEASE_RECORD); })
 FLOW_SETTINGS += $(FLOW_RELEASE_RECORD)
+
+$(FLOW_RELEASE_RECORD): flow-release-record
+	@mkdir -p $(dir $@)
+	@test "$$(cat $@ 2>/dev/null)" = "$(FLOW_RELEASE)" || echo "$(FLOW_RELEASE)" > $@
+
+.PHONY: flow-release-record
 
 .PHONY: synth floorplan place cts grt route finish eco synth-report outline check-floorplan \
   check-floorplan-spoiled floorplan-plan-spoiled layout-picture
