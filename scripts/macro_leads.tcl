@@ -62,8 +62,9 @@ foreach name [lsort $macro_names] {
 }
 
 set header {Macro {Clock (ns)} {Lead seen (ns)} {Read setup} {Read hold} {Input setup} {Input hold}}
-set text "SRAM clock leads, $mode mode, $corner corner
-[string repeat = [string length "SRAM clock leads, $mode mode, $corner corner"]]
+set title "SRAM clock leads, $grade_name, $mode mode, $corner corner"
+set text "$title
+[string repeat = [string length $title]]
 
 $session_note
 

@@ -147,7 +147,8 @@ append text "Every flop of the tree, by clock. The lockup latches of the scan ch
 set header {Clock Registers Min Mean Max "Spread (ps)"}
 append text [rst_table $header $tree_rows]\n\n
 append text "SRAM clock pins and the registers that capture their read data. Lead is the mean arrival at\n"
-append text "the capture registers less the arrival at the read clock pin, about 0.4 ns wanted.\n\n"
+append text "the capture registers less the arrival at the read clock pin. The flow aims at 0.4 ns, and at\n"
+append text "0.85 ns for the variance and 0.7 ns for the cell buffers from release 1.2 on.\n\n"
 set header {Macro Pin Arrival "Capture registers" "Their mean" "Lead (ns)"}
 append text [rst_table $header $macro_rows]\n
 write_report $report_dir/port_clocks/${mode}_$corner.rst $text

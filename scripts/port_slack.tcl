@@ -45,7 +45,7 @@ lappend rows [list "s_pix_tvalid to the accept gate" "gating check of [llength $
   [worst_slack -path_delay max -from [get_ports s_pix_tvalid] -to $gate_pins] \
   [worst_slack -path_delay min -from [get_ports s_pix_tvalid] -to $gate_pins]]
 
-set title "Port slack, $mode mode, $corner corner"
+set title "Port slack, $grade_name, $mode mode, $corner corner"
 set header {Ports Budget Count {Setup (ns)} {Hold (ns)}}
 set text "$title
 [string repeat = [string length $title]]

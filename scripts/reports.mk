@@ -18,7 +18,8 @@ REPORT_OPENROAD = openroad -no_init -threads 4 -exit
 REPORT_ENV = REPORT_GRADE=$(GRADE) REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_DIR=$(abspath $(REPORTS_DIR)) \
   SPEF=$(if $(filter estimate placement,$(SPEF)),$(SPEF),$(abspath $(SPEF))) $(if $(STAGES),STAGES="$(STAGES)")
 
-.PHONY: reports stage-slack cloned-registers port-clocks clock-tree top-metal2 macro-pins worst-paths detours \
+.PHONY: reports stage-slack cloned-registers port-clocks clock-tree top-metal2 macro-pins macro-leads port-slack \
+  worst-paths detours \
   detours-grt doc-reports \
   reports-spoiled detours-spoiled
 
@@ -26,7 +27,8 @@ REPORT_ENV = REPORT_GRADE=$(GRADE) REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_DI
 # even when an earlier one fails.
 reports:
 	status=0; \
-	for target in stage-slack cloned-registers port-clocks clock-tree top-metal2 macro-pins worst-paths; do \
+	for target in stage-slack cloned-registers port-clocks clock-tree top-metal2 macro-pins macro-leads port-slack \
+	  worst-paths; do \
 	  $(MAKE) --no-print-directory -f $(REPORTS_MK) $$target REPORT_RESULTS=$(REPORT_RESULTS) || status=1; \
 	done; \
 	exit $$status
@@ -71,6 +73,20 @@ clock-tree:
 	    $(REPORT_ENV) $(REPORT_OPENROAD) scripts/clock_tree_report.tcl || status=1; \
 	done; \
 	cat $(PORT_CLOCK_SESSIONS:%=$(REPORTS_DIR)/clock_tree/%.rst) > $(REPORTS_DIR)/clock_tree.rst || status=1; \
+	exit $$status
+
+# SRAM clock leads as the checks see them, and the worst slack of each port group, func mode at the
+# slow and fast corners
+FUNC_SESSIONS = func_slow func_fast
+
+macro-leads port-slack:
+	rm -rf $(REPORTS_DIR)/$(subst -,_,$@) $(REPORTS_DIR)/$(subst -,_,$@).rst
+	status=0; \
+	for session in $(FUNC_SESSIONS); do \
+	  REPORT_MODE=$${session%_*} REPORT_CORNER=$${session#*_} \
+	    $(REPORT_ENV) $(REPORT_OPENROAD) scripts/$(subst -,_,$@).tcl || status=1; \
+	done; \
+	cat $(FUNC_SESSIONS:%=$(REPORTS_DIR)/$(subst -,_,$@)/%.rst) > $(REPORTS_DIR)/$(subst -,_,$@).rst || status=1; \
 	exit $$status
 
 # copies in doc/
