@@ -309,3 +309,46 @@ table gives each case with the run or check that answers it.
        extracted wires (``ECO_CLOCK_PIN_SLEW``).
      - run record Clock power candidates; sign-off's clock-pin slew on the routed design (122.5 ps
        at typical in release 1.1's release run)
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 signs the same layout off at a 133 MHz grade beside the specification's
+120 MHz. One reading of it against the requirements found three serious cases, listed with the check
+or run that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The 133 MHz configuration reads the 120 MHz design description, so its workload runs at
+       8.333 ns, while the power check wants the SDC's period within 1% of the simulated one.
+     - serious
+     - The 133 MHz configuration reads a design description of its own (``design_133.json``, clk
+       7.5 ns, cfg_clk 15 ns, written from ``design.json`` by ``constraints/write_sdc.py``). The tables
+       that both grades share are written once, in ``signoff/trancoso_tmu_common.toml``.
+     - the 133 MHz configuration's whole sign-off run, power and IR (its power check reported clk at
+       7.5 ns and cfg_clk at 15 ns in a ``--only power,ir`` run on release 1.1's layout)
+   * - S-2
+     - The reset release bounds of one clk and one cfg_clk period stay at 8.333 and 16.666 ns in a
+       7.5 ns SDC. No locked limit sets them, so no sign-off check would notice.
+     - serious
+     - Both grades' SDCs are written from one source with the period as its setting, and every bound
+       that follows a period is written from it.
+     - ``make reset-bounds`` (each reset's bound against the shortest period of the clocks that it
+       reaches, both grades) and ``make reset-bounds-spoiled`` (120 MHz bounds in the 133 MHz SDC
+       fail on both resets)
+   * - S-3
+     - The project's own reports and ``views-check`` read the 120 MHz SDC and would show +0.797 ns at
+       the grade that has -0.036 ns.
+     - serious
+     - The grade is a setting (``GRADE=120`` or ``133``) of every report and of ``views-check``, and
+       ``make signoff`` runs them at both grades.
+     - the stage tables and ``views-check`` at both grades (on release 1.1's layout the 133 MHz stage
+       table shows s02 at -0.036 ns)
