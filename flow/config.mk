@@ -156,6 +156,7 @@ export TMU_FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export SETUP_SLACK_MARGIN = 0.3
 export ECO_SETUP_MARGIN = 0.3
+export ECO_INPUT_HOLD_MARGIN = 0.07
 # Leads by macro, from release 1.1's layout timed at 7.5 ns: the variance read path is the block's
 # worst (-0.036 ns at slow) with 1.05 ns on its inputs, the cell buffers read at +0.29 to +0.44 ns
 # with 3.5 ns on their inputs, and every read path holds by 1.6 ns at fast. The mean banks keep 0.4,

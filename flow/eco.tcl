@@ -187,6 +187,42 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)] && $::env(ECO_CLOCK_PIN_SLEW) ne ""}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Input ports
+# The port budgets count from a register clock pin near the mean clock arrival, which each session
+# picks afresh from its own parasitics. In a trial of release 1.2 sign-off's pick arrived 60 ps before
+# the ECO's at fast, and a scan input that the ECO held at +0.12 ns signed off at +0.062 ns. With
+# ECO_INPUT_HOLD_MARGIN set, a hold path from an input port with less than the hold margin plus this
+# gets sg13g2_dlygate4sd1_1 at its endpoint, unless the endpoint has under 1 ns of setup slack.
+if {[info exists ::env(ECO_INPUT_HOLD_MARGIN)] && $::env(ECO_INPUT_HOLD_MARGIN) ne ""} {
+  set limit [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_INPUT_HOLD_MARGIN)}]
+  # Path ends are read before any other timing query, which would free them.
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path slack] >= $limit} {
+      break
+    }
+    lappend pins [get_property $path endpoint]
+  }
+  set endpoints {}
+  foreach pin $pins {
+    if {![get_property $pin is_port] && [get_property $pin slack_max] >= 1.0} {
+      lappend endpoints [list [get_full_name $pin] [sta::sta_to_db_inst [get_cells -of_objects $pin]] \
+        [get_full_name [get_nets -of_objects $pin]]]
+    }
+  }
+  set delayed 0
+  foreach endpoint $endpoints {
+    lassign $endpoint pin instance net
+    set box [$instance getBBox]
+    incr delayed
+    insert_buffer -net $net -load_pins [list [get_pins $pin]] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name eco${round}_input_hold_$delayed -net_name eco${round}_input_hold_net_$delayed
+  }
+  puts [format "Input hold paths under %.3f ns: %d delay cells" $limit $delayed]
+}
+
 # New and resized cells are legalized, and every other cell stays where it is.
 set unchanged {}
 foreach inst [$block getInsts] {
