@@ -178,7 +178,8 @@ proc gated_groups {net} {
 # arrival of the session's corners. A gate whose registers come early by more than the tolerance gets
 # sg13g2_buf_1 in front of its clock pin, or two in a row when it is early by more than 0.18 ns. One that comes late moves to the net above its leaf buffer
 # where that brings it closer and the net has room under the fanout limit of 8. The new buffers
-# overlap their gates until the next detailed placement.
+# overlap their gates until the next detailed placement. The suffix keeps the names of a later round
+# apart, and refresh brings the parasitics up to date after the edits.
 proc gate_errors {root} {
   set target [mean_arrival [dict get [walk_tree $root 0] registers]]
   set errors {}
@@ -198,7 +199,7 @@ proc error_range {errors} {
     [lindex $values [expr {int(0.95 * $count)}]]]
 }
 
-proc balance_gated_registers {clock tolerance} {
+proc balance_gated_registers {clock tolerance {suffix {}} {refresh {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set root [$block findNet $clock]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -218,7 +219,7 @@ proc balance_gated_registers {clock tolerance} {
       set count [expr {$error < -0.18 ? 2 : 1}]
       set box [$gate getBBox]
       for {set index 1} {$index <= $count} {incr index} {
-        set name "[$gate getName]_clock_delay[expr {$index > 1 ? $index : {}}]"
+        set name "[$gate getName]_clock_delay$suffix[expr {$index > 1 ? $index : {}}]"
         set buffer [odb::dbInst_create $block $buffer_master $name]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
@@ -247,7 +248,7 @@ proc balance_gated_registers {clock tolerance} {
       }
     }
   }
-  estimate_parasitics -placement
+  uplevel 1 $refresh
 
   lassign [gate_errors $root] target errors
   puts [format "Gate balance %s: %d gates, error to the free registers %s before, %s after; %d moved up a level, %d delayed; free registers at %.3f ns" \

@@ -168,4 +168,5 @@ export MACRO_CLOCK_LEADS = u_variance/u_macro 0.85 u_cell_buffer_0/u_macro 0.7 u
 export CLOCK_GATE_TREE_FANOUT = 4
 export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_TOLERANCE = 0.06
+export ECO_CLOCK_BALANCE = 1
 endif

@@ -59,6 +59,18 @@ global_route -start_incremental
 source $::env(TMU_FLOW)/clock_tree_tools.tcl
 split_clock_leaves $::env(CLOCK_LEAF_SPAN) clock_leaf_eco$round
 
+# Gated registers, against the routed wires
+# Routing delays the registers below a gate more than the free ones: in a trial of release 1.2 the
+# gates balanced on placement estimates came out 0.06 ns late on average, and the spread at slow
+# 256 ps. With ECO_CLOCK_BALANCE set, the first round balances the gates again on the extracted
+# parasitics.
+if {$round == 1 && [info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne "" && $::env(ECO_CLOCK_BALANCE)} {
+  foreach clock {clk cfg_clk} {
+    balance_gated_registers $clock $::env(CLOCK_BALANCE_TOLERANCE) _eco$round \
+      {estimate_parasitics -placement; read_parasitics $round}
+  }
+}
+
 # Slow inputs make slow outputs: an sg13g2_inv_1 fed at 1.8 ns drove an SRAM write enable 60 um
 # away at 0.68 ns against the macro's 0.595 ns, while every net on the way met the cells' own
 # 2.51 ns. The repair here holds every net to 1 ns (0.8 ns with the margin).
