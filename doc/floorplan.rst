@@ -451,6 +451,25 @@ at placement, in the second repair after global routing and in the ECO. In relea
 added 625 buffers on 538 long wires at placement and 90 more after global routing (run record
 Release 1.0).
 
+Release 1.2 (``FLOW_RELEASE=1.2``) times the block at the 133 MHz grade from synthesis on and
+changes the tree in three ways. Release 1.1's spread came from the gates: a gate copy's registers
+arrive after its clock pin by the gate's delay and that of its leaf buffers, 0.21 ns with none and
+0.70 ns with eight at slow, while the gates' clock pins arrive within about 0.1 ns of each other
+(run record Release 1.2 development runs).
+
+- Step 1: a gate copy drives at most four leaf buffers (``CLOCK_GATE_TREE_FANOUT``), which bounds its
+  delay and adds about 175 copies.
+- Step 3: each SRAM gets a lead of its own (``MACRO_CLOCK_LEADS``): 0.85 ns for the variance, whose
+  read path limits the grade, 0.7 ns for the cell buffers and 0.4 ns for the mean banks, whose input
+  setup binds as much as their reads.
+- A new step after the tree (``CLOCK_BALANCE``, ``balance_gated_registers`` in
+  ``flow/clock_tree_tools.tcl``) compares the mean arrival of each gate's registers with that of the
+  free registers. A gate that is early by more than 60 ps gets one ``sg13g2_buf_1`` in front of its
+  clock pin, or two beyond 0.18 ns, and a late one moves to the net above its leaf buffer where
+  that brings it closer and the net has fewer than eight loads. The ECO's first round does it once
+  more on the extracted parasitics (``ECO_CLOCK_BALANCE``), since routing delays the gated registers
+  more than the free ones.
+
 The ECO (``flow/eco.tcl``) runs two rounds on the routed database. Each reads the extracted
 parasitics of the round before, splits clock leaves that spread again, repairs slew, capacitance,
 setup and hold, legalizes only new and resized cells, and reroutes only the nets whose pins changed.
@@ -469,6 +488,14 @@ driver's output, while a long coupled wire makes it worse at the far SRAM pin, w
 SRAM output whose net carries over 51 fF at slow (``ECO_MACRO_OUTPUT_CAP``, 80% of the pins' 64 fF),
 because the repair does not buffer a net that a macro drives. In release 1.1's release run the first
 round sized up 15 drivers and buffered 4 outputs, and the worst SRAM input pin came to 0.436 ns.
+
+Release 1.2 repairs setup to 0.3 ns of margin at 7.5 ns, so the repair aims at 7.2 ns against 7.63
+ns in release 1.1 (0.7 ns at 8.333 ns). Its ECO also gives every hold path from an input port that
+has less than 0.15 ns at fast a ``sg13g2_dlygate4sd1_1`` at its endpoint, where the endpoint has at
+least 1 ns of setup slack (``ECO_INPUT_HOLD_MARGIN``). The port budgets count from a register clock
+pin near the mean arrival, which each timing session picks from its own parasitics, and in a trial
+the ECO's pick arrived 60 ps after sign-off's at fast, so an input path that the ECO held at +0.12
+ns signed off at +0.062 ns.
 
 Checks
 ------

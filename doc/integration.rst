@@ -162,6 +162,34 @@ pin slew at typical is 122.5 ps (limit 150 ps), and the port-register skew 0.343
 registers within a port group is 368 ps at the pixel inputs, 19 ps at the pixel outputs, 96 ps at
 the record outputs and 218 ps at the bus, against a bar of 500 ps.
 
+Speed grades
+~~~~~~~~~~~~
+
+From release 1.2 on, one layout is signed off at two grades, and the chip picks one for all four
+copies. The grades differ only in the clock periods and in the functional SDC. Scan shift, the port
+budgets in ns, the uncertainties and the derates are the same at both.
+
+=========  ==========  ==============  ====================================  ======================
+Grade      ``clk``     ``cfg_clk``     Functional SDC                        Sign-off configuration
+=========  ==========  ==============  ====================================  ======================
+120 MHz    8.333 ns    16.666 ns       ``trancoso_tmu_func.sdc``             ``trancoso_tmu``
+133 MHz    7.5 ns      15 ns           ``trancoso_tmu_func_133.sdc``         ``trancoso_tmu_133``
+=========  ==========  ==============  ====================================  ======================
+
+At either grade the chip must bring ``cfg_clk`` as ``clk`` divided by 2, with rising edges aligned
+within 0.15 ns at the ports, and keep the clocks' jitter and its own skew to the block within the
+0.25 ns setup and 0.05 ns hold uncertainty. At 133 MHz the two 7.5 ns AXI4-Lite budgets add up to
+the whole 15 ns ``cfg_clk`` period, which works only because every path from a bus input to a bus
+output passes a register. The port budgets are delays outside the block and stay in ns, so at the
+faster grade the block's own share of a pixel input path shrinks from 5.033 to 4.2 ns and of an
+output path from 4.133 to 3.3 ns. The GDS, LEF, netlists, SPEF and the timing models serve both
+grades, since the models' arcs do not depend on the period.
+
+The clock tree is the same at both grades. In the third trial of the release 1.2 flow (run record
+Release 1.2 development runs) the ``clk`` registers' mean insertion delay was 2.398 ns at slow and
+0.982 ns at fast, with 234 and 85 ps from 5% to 95%, and ``cfg_clk``'s 2.436 and 1.017 ns. These
+are figures of a development layout, and the release run of release 1.2 will give the ones to use.
+
 Resets
 ------
 

@@ -72,6 +72,55 @@ Open in release 1.1: the `clk` spread at slow grew from 239 to 410 ps and the po
 from 0.206 to 0.343 ns (limit 0.5 ns), because the registers below a gate come one leaf buffer after
 the gate's clock pin, which is all that the tree builder sees. Both stay within their bars.
 
+## Release 1.2: 133 MHz speed grade (in preparation)
+
+Release 1.2 is to sign one layout off at two grades, the specification's 120 MHz and 133 MHz
+(`clk` 7.5 ns, `cfg_clk` 15 ns, 533 Mpixel/s), with every target of release 1.1 kept at 120 MHz.
+It is not signed off yet: its release run, one `make signoff` from a clean checkout of the release
+commit with both grades' whole sign-off runs side by side, has not been run, and `FLOW_RELEASE`
+stays 1.1 by default until the commit that it signs off. What is in place:
+
+- constraints by grade from one source (`constraints/write_sdc.py`): `func.sdc` at 8.333 ns,
+  `func_133.sdc` at 7.5 ns and the flow's `flow_133.sdc`, with the reset release bounds written from
+  the clock periods and held to them by `make reset-bounds`;
+- the sign-off configurations `signoff/trancoso_tmu.toml` and `signoff/trancoso_tmu_133.toml` with
+  the tables that both grades share in `signoff/trancoso_tmu_common.toml`, and the grade as a
+  setting (`GRADE=120` or `133`) of every own report and of `views-check`;
+- the flow of release 1.2 (`FLOW_RELEASE=1.2`): timed at 7.5 ns from synthesis to the ECO, an SRAM
+  clock lead by macro (0.85 ns for the variance, 0.7 ns for the cell buffers, 0.4 ns for the mean
+  banks), gate copies of at most four leaf buffers, the gates balanced against the free registers
+  after the tree and again in the ECO, and a delay cell on input-port hold paths under 0.15 ns.
+
+`make route FLOW_RELEASE=1.1` from a clean clone of b5a5bf0, with the release 1.2 flow already in
+it, gave release 1.1's databases at every stage from synthesis to detailed routing and fill, by the
+flow's checksums (run record Release 1.2 development runs). The flow files have changed since only
+in steps that run behind release 1.2's settings and in when the flow writes its release record, and
+the run is to be repeated from the release commit.
+
+The third routed trial of the release 1.2 flow (run record Release 1.2 development runs, layout from
+909d339 in a build folder of its own) gave these figures on sign-off's timing, power and IR checks
+and the own reports. Its whole sign-off run, DRC, LVS and the own checks on it were not run; the
+second trial, whose ECO differs only in the gate balance, passed every check of the 133 MHz
+configuration but DRC and record.
+
+| Figure | Release 1.1 | 1.2 trial, 120 MHz | 1.2 trial, 133 MHz |
+|---|---|---|---|
+| setup slow / typical / fast (`func`) | +0.797 / +2.537 / +3.398 ns | +1.189 / +2.873 / +3.465 ns | +0.356 / +2.040 / +2.632 ns |
+| hold slow / typical / fast (`func`) | +0.223 / +0.134 / +0.075 ns | +0.222 / +0.127 / +0.080 ns | the same |
+| `shift` setup / hold, slow to fast | +5.999 to +8.365 / +0.075 to +0.223 ns | +6.467 to +8.409 / +0.080 to +0.222 ns | the same |
+| power at the workload, typical | 103.9 mW | 106.2 mW | 118.0 mW |
+| clock network: buffers, inverters and gates | 23.1 mW | 25.5 mW | 28.4 mW |
+| static IR drop, worst rail | 0.103% | 0.098% | 0.108% |
+| `clk` insertion at slow, mean (5% to 95% spread) | 2.412 ns (410 ps) | 2.398 ns (234 ps) | the same |
+| `clk` insertion at fast, mean (spread) | 0.986 ns (149 ps) | 0.982 ns (85 ps) | the same |
+| clock-pin slew at typical, port-register skew | 122.5 ps, 0.343 ns | 104.7 ps, 0.125 ns | the same |
+| worst stage (stage table) | s02 +0.797 ns | s02 +1.189 ns, 0 of 17 negative | s02 +0.356 ns, 0 of 17 negative |
+
+Open for release 1.2: the release run with both grades' whole sign-off and every own check; DRC of
+a release 1.2 layout (the second trial's DRC run had not ended when this was written); the
+capture registers of the cell buffers sit three repeaters from the macros (the 133 MHz grade's worst
+path, +0.356 ns), which a placement next to the macro pins could shorten and which was not tried.
+
 ## Targets and results
 
 Release 1.1's figures are from its release run (run record Release 1.1 in `runs/`): the layout that
@@ -134,7 +183,7 @@ The outline that 56% utilization and aspect 3:2 give from it: core 2,370.24 x 1,
 | `tb/` | self-checking testbench and time-stamping SRAM models |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model checks and the generated cases (`tests/cases/`) |
-| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
+| `constraints/` | SDC for the modes `func` (one for each grade) and `shift`, the flows' SDC, and `write_sdc.py`, which writes the graded files from `constraints/source/` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
 | `scripts/` | floorplan and scan check, netlist simulations, reports on the routed database |
 | `signoff/` | sign-off configuration and the locked limits (open items go in `signoff/pending`) |
