@@ -22,9 +22,10 @@ proc output_of {inst} {
 }
 
 # Walk a clock net down through buffers and, unless told otherwise, gates. Result: dict with keys
-# drivers (tree cell outputs), registers (clock pins of flops and latches) and macros.
+# drivers (tree cell outputs), registers (clock pins of flops and latches), macros and gates (clock
+# pins of the gates where the walk stops).
 proc walk_tree {net {through_gates 1}} {
-  set tree [dict create drivers {} registers {} macros {}]
+  set tree [dict create drivers {} registers {} macros {} gates {}]
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -38,6 +39,7 @@ proc walk_tree {net {through_gates 1}} {
       if {[$master getType] eq "BLOCK"} {
         dict lappend tree macros $iterm
       } elseif {!$through_gates && [$master getName] eq "sg13g2_slgcp_1"} {
+        dict lappend tree gates $iterm
         continue
       } elseif {[is_tree_cell $master]} {
         if {[[$iterm getMTerm] getName] in {A CLK}} {
@@ -148,27 +150,11 @@ proc split_clock_leaves {span_um prefix} {
 # Result: list of {gate clock_iterm register_iterms} for every clock gate reached from the net.
 proc gated_groups {net} {
   set groups {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master getName] eq "sg13g2_slgcp_1"} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-          lappend groups [list $inst $iterm [dict get [walk_tree $gated] registers]]
-        }
-      } elseif {[$master getType] ne "BLOCK" && [is_tree_cell $master] && [[$iterm getMTerm] getName] eq "A"} {
-        set output [output_of $inst]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
+  foreach iterm [dict get [walk_tree $net 0] gates] {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend groups [list $gate $iterm [dict get [walk_tree $gated] registers]]
     }
   }
   return $groups
