@@ -160,6 +160,28 @@ and 84 ps (pixel inputs, pixel outputs, record outputs, bus). The stage tables a
 no negative stage, the worst being s02 at +0.356 ns (133 MHz) and +1.189 ns (120 MHz), and no
 register is cloned.
 
+The SRAM leads as the checks see them at 133 MHz (``make macro-leads``; read and input setup at
+slow, hold at fast)::
+
+   Macro                    Lead seen  Read setup  Input setup  Input hold  Read hold
+   u_cell_buffer_0/u_macro  0.623      0.356       3.169        0.098       1.794
+   u_cell_buffer_1/u_macro  0.590      0.732       3.337        0.232       1.813
+   u_cell_buffer_2/u_macro  0.545      0.696       3.193        0.185       1.829
+   u_mean_even_frac/u_macro 0.083      0.710       1.471        0.303       1.509
+   u_mean_even_int/u_macro  0.041      0.890       1.863        0.111       1.599
+   u_mean_odd_frac/u_macro  0.259      1.533       1.726        0.206       1.613
+   u_mean_odd_int/u_macro   0.126      1.451       2.059        0.088       1.655
+   u_variance/u_macro       0.894      0.603       2.100        0.239       1.869
+
+The variance read went from -0.036 to +0.603 ns. The lead that a check sees is that of its own
+capture register, which for the mean banks sits early in the tree, so their seen leads (0.04 to
+0.26 ns) stay under the 0.4 ns that the flow aims at the mean of the capture registers. Port slack
+at 133 MHz and slow (``make port-slack``): pixel inputs +0.681 ns (the accept gate's enable, whose
+copies now sit behind the balancing's delay buffers), pixel outputs +2.339, record outputs +2.051,
+bus inputs +3.961 and outputs +5.214 ns; hold at fast at least +0.355 ns. The worst SRAM input pin
+at slow is ``u_cell_buffer_2``'s ``A_MEN`` at 0.525 ns, 11.8% under the 0.595 ns limit, driven by an
+``sg13g2_o21ai_1`` that the ECO's driver sizing does not touch (release 1.1: 0.436 ns).
+
 Open after these runs: DRC, LVS and the other checks of the whole sign-off run were run on the
 second trial only (DRC still running when this was written), the own checks (scan shift, X-state,
 netlist latency, views and ``views-check``, LEF pins, detours) were not run on a release 1.2

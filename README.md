@@ -115,6 +115,8 @@ configuration but DRC and record.
 | `clk` insertion at fast, mean (spread) | 0.986 ns (149 ps) | 0.982 ns (85 ps) | the same |
 | clock-pin slew at typical, port-register skew | 122.5 ps, 0.343 ns | 104.7 ps, 0.125 ns | the same |
 | worst stage (stage table) | s02 +0.797 ns | s02 +1.189 ns, 0 of 17 negative | s02 +0.356 ns, 0 of 17 negative |
+| worst SRAM input pin slew at slow (limit 0.595 ns) | 0.436 ns | 0.525 ns (11.8% margin) | the same |
+| SRAM lead seen by the worst read path (variance) | 0.304 ns (-0.036 ns at 7.5 ns) | 0.894 ns | read +0.603 ns |
 
 Open for release 1.2: the release run with both grades' whole sign-off and every own check; DRC of
 a release 1.2 layout (the second trial's DRC run had not ended when this was written); the
