@@ -220,12 +220,12 @@ reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
      - not measured
    * - release 1.2 second trial, ECO with input hold delay cells, 133 MHz (105.9 mW at 120 MHz)
      - 488ce8e
-     - GDS, every check at 133 MHz but DRC and record; timing, power, IR at 120 MHz
+     - GDS, every check at 133 MHz but record (DRC in a run of its own); timing, power, IR at 120 MHz
      - +0.352 (sign-off, max RC)
      - 0
      - +0.075 (fast)
      - 0
-     - running when recorded; LVS 13 of 13
+     - 0 (sign-off deck with extra rules, run of its own); LVS 13 of 13
      - 96,501 placed
      - 1.632
    * - release 1.2 third trial, ECO gate balance, 133 MHz (106.2 mW and +1.189 at 120 MHz)

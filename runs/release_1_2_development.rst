@@ -105,7 +105,9 @@ paths and round 2 on 4. The 133 MHz configuration ran every check but DRC and re
 120 MHz configuration its timing, power, IR drop and size checks:
 
 - 133 MHz: 28 checks passed and frozen, rebuilt, levels and faults had nothing to judge, LVS (13 of
-  13), antenna, equivalence, gate-level simulation, mutants (96.7%) and coverage among them. Setup
+  13), antenna, equivalence, gate-level simulation, mutants (96.7%) and coverage among them. DRC ran
+  on its own afterwards (``--only drc``, with the kit's extra rules, 7,497 s) and passed 3 of 3
+  items. Setup
   +0.352, +2.026 and +2.632 ns at slow, typical and fast, hold +0.220, +0.124 and +0.075 ns. Power
   117.6 mW at the 7.5 ns workload, 0.125% IR drop.
 - 120 MHz: setup +1.185, +2.859 and +3.465 ns, the same hold. Power 105.9 mW, of which the clock

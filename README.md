@@ -102,7 +102,8 @@ The third routed trial of the release 1.2 flow (run record Release 1.2 developme
 and the own reports, and passed the own checks (floorplan, scan shift, X-state, netlist latency,
 detours, reset bounds, views with `views-check` at both grades, LEF pins against release 1.0). Its
 whole sign-off run was not made; the second trial, whose ECO differs only in the gate balance,
-passed every check of the 133 MHz configuration but DRC and record.
+passed every check of the 133 MHz configuration, DRC with the kit's extra rules and LVS among them,
+in two runs (record was not run).
 
 | Figure | Release 1.1 | 1.2 trial, 120 MHz | 1.2 trial, 133 MHz |
 |---|---|---|---|
@@ -119,8 +120,7 @@ passed every check of the 133 MHz configuration but DRC and record.
 | worst SRAM input pin slew at slow (limit 0.595 ns) | 0.436 ns | 0.525 ns (11.8% margin) | the same |
 | SRAM lead seen by the worst read path (variance) | 0.304 ns (-0.036 ns at 7.5 ns) | 0.894 ns | read +0.603 ns |
 
-Open for release 1.2: the release run with both grades' whole sign-off and every own check; DRC of
-a release 1.2 layout (the second trial's DRC run had not ended when this was written); the
+Open for release 1.2: the release run with both grades' whole sign-off and every own check; the
 capture registers of the cell buffers sit three repeaters from the macros (the 133 MHz grade's worst
 path, +0.356 ns), which a placement next to the macro pins could shorten and which was not tried.
 
