@@ -188,11 +188,12 @@ The own checks ran on this layout too and passed: the floorplan check, ``scan-sh
 1,637 to 1,644 flops, 3,544 cycles), ``xstate-sim``, ``netlist-latency`` (512, 112 and 15 cycles),
 ``detours`` (0 nets), ``reset-bounds`` on the routed netlist at both grades, ``views`` and
 ``views-check`` (30 of 30 items, 88 of 88 slacks within 0.8 ps, the 133 MHz SDC among them) and
-``lef-pins-check`` (273 pins with 460 shapes as in release 1.0). Open after these runs: DRC, LVS and
-the other checks of the whole sign-off run were run on the second trial only, ``make spoiled`` was
-not run on a release 1.2 layout, and the capture registers of the cell buffers sit three repeaters
-from their macros. The latter is the 133 MHz grade's worst path (+0.356 ns), and placing them at the
-macro pins was not tried.
+``lef-pins-check`` (273 pins with 460 shapes as in release 1.0), and ``make spoiled`` passed, each
+check failing on its spoiled input at both grades where it takes the grade (with the sign-off
+folders of the third trial's timing, power and IR runs). Open after these runs: DRC, LVS and the
+other checks of the whole sign-off run were run on the second trial only, and the capture registers
+of the cell buffers sit three repeaters from their macros. The latter is the 133 MHz grade's worst
+path (+0.356 ns), and placing them at the macro pins was not tried.
 
 Release 1.1 from the release 1.2 flow
 -------------------------------------

@@ -100,7 +100,8 @@ the run is to be repeated from the release commit.
 The third routed trial of the release 1.2 flow (run record Release 1.2 development runs, layout from
 909d339 in a build folder of its own) gave these figures on sign-off's timing, power and IR checks
 and the own reports, and passed the own checks (floorplan, scan shift, X-state, netlist latency,
-detours, reset bounds, views with `views-check` at both grades, LEF pins against release 1.0). Its
+detours, reset bounds, views with `views-check` at both grades, LEF pins against release 1.0), each
+of which also failed on its spoiled input (`make spoiled`). Its
 whole sign-off run was not made; the second trial, whose ECO differs only in the gate balance,
 passed every check of the 133 MHz configuration, DRC with the kit's extra rules and LVS among them,
 in two runs (record was not run).
