@@ -393,7 +393,7 @@ The ECO stage after routing (``flow/eco.tcl``) splits leaves again where its rep
 spread. In the first full pass, without the split after the tree, a 1,027 um leaf along an SRAM's
 pin edge gave 206 ps of clock-pin slew at the typical corner.
 
-The steps above build release 1.0's tree (``FLOW_RELEASE=1.0``). Release 1.1, the default, changes
+The steps above build release 1.0's tree (``FLOW_RELEASE=1.0``). Release 1.1 (``FLOW_RELEASE=1.1``) changes
 three of them for power. The comparison in step 1 that preferred split copies used the timer's
 default activity, which toggles every gated branch in every cycle; with the workload's activity the
 buffers below a gate switch only while it is enabled, on about 10% of the cycles (run record Clock
@@ -451,7 +451,7 @@ at placement, in the second repair after global routing and in the ECO. In relea
 added 625 buffers on 538 long wires at placement and 90 more after global routing (run record
 Release 1.0).
 
-Release 1.2 (``FLOW_RELEASE=1.2``) times the block at the 133 MHz grade from synthesis on and
+Release 1.2 (``FLOW_RELEASE=1.2``, the default) times the block at the 133 MHz grade from synthesis on and
 changes the tree in three ways. Release 1.1's spread came from the gates: a gate copy's registers
 arrive after its clock pin by the gate's delay and that of its leaf buffers, 0.21 ns with none and
 0.70 ns with eight at slow, while the gates' clock pins arrive within about 0.1 ns of each other

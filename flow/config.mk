@@ -118,11 +118,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TMU_FLOW)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # release 1.1
-# The clock plan for power. FLOW_RELEASE = 1.1, the default, builds release 1.1; 1.0 builds release
+# The clock plan for power. FLOW_RELEASE = 1.1 builds release 1.1; 1.0 builds release
 # 1.0 as it was released. Release 1.1 reads the pins of release 1.0 back as fixed, gives each split
 # gate a small tree of its own, clusters the gates eight to a leaf and sizes the tree's leaves at
 # sg13g2_buf_4 with repeaters every 200 um, and repairs setup to the margin of release 1.0. The run records in runs/ give the figures behind each setting.
-FLOW_RELEASE ?= 1.1
+FLOW_RELEASE ?= 1.2
 ifneq ($(filter 1.1 1.2,$(FLOW_RELEASE)),)
 export PIN_PLACEMENT = fixed
 export CLOCK_GATE_TREE = 1
@@ -146,7 +146,7 @@ $(error FLOW_RELEASE is $(FLOW_RELEASE), 1.0, 1.1 or 1.2 wanted)
 endif
 
 # release 1.2
-# The 133 MHz grade on the same silicon. FLOW_RELEASE = 1.2 keeps the clock plan of release 1.1 and
+# The 133 MHz grade on the same silicon. FLOW_RELEASE = 1.2, the default, keeps the clock plan of release 1.1 and
 # times the block at 7.5 ns from synthesis to the ECO, so that the 120 MHz figures carry 0.833 ns
 # more. Each SRAM clock gets a lead of its own, and the gates' clock pins are moved within the tree
 # so that the registers under them arrive with the free registers.

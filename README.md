@@ -41,7 +41,7 @@ Release 1.1 cuts the block's power at the workload from 133.4 mW to 103.9 mW (ta
 and the clock network's from 52.3 mW to 23.1 mW (target at most 36 mW), at the outline, pins, macro
 placement and power grid of release 1.0, with the RTL of release 1.0. Every margin of release 1.0
 holds or grew: setup +0.797 ns at slow (1.0: +0.613), hold +0.075 ns at fast (+0.068). The clock
-plan is `FLOW_RELEASE=1.1`, the default (settings in `flow/config.mk`):
+plan is `FLOW_RELEASE=1.1` (settings in `flow/config.mk`):
 
 - release 1.0's pins are read back as fixed (`flow/release_pins.tcl`), and `make lef-pins-check`
   holds the built LEF to them: every pin rectangle is identical;
