@@ -334,7 +334,8 @@ or run that answers each.
        7.5 ns, cfg_clk 15 ns, written from ``design.json`` by ``constraints/write_sdc.py``). The tables
        that both grades share are written once, in ``signoff/trancoso_tmu_common.toml``.
      - the 133 MHz configuration's whole sign-off run, power and IR (its power check reported clk at
-       7.5 ns and cfg_clk at 15 ns in a ``--only power,ir`` run on release 1.1's layout)
+       7.5 ns and cfg_clk at 15 ns in a ``--only power,ir`` run on release 1.1's layout, and in
+       release 1.2's release run: 118.0 mW, IR drop 0.108%, the bench at 7.5 ns)
    * - S-2
      - The reset release bounds of one clk and one cfg_clk period stay at 8.333 and 16.666 ns in a
        7.5 ns SDC. No locked limit sets them, so no sign-off check would notice.
@@ -351,4 +352,5 @@ or run that answers each.
      - The grade is a setting (``GRADE=120`` or ``133``) of every report and of ``views-check``, and
        ``make signoff`` runs them at both grades.
      - the stage tables and ``views-check`` at both grades (on release 1.1's layout the 133 MHz stage
-       table shows s02 at -0.036 ns)
+       table shows s02 at -0.036 ns; in release 1.2's release run s02 is at +0.356 ns at 133 MHz and
+       +1.189 ns at 120 MHz)

@@ -70,16 +70,20 @@ VSS (32 x 8). ``make power-sources`` writes them as the sources of the sign-off 
 power table. Straps further apart, or stripes left uncrossed, add drop inside the block, and the block
 must then be analysed again with the chip's straps as sources.
 
-With these sources the block's static drop was 0.103% on VDD and 0.090% on VSS at 103.9 mW (typical
-corner, the testbench's workload) in the whole sign-off run of release 1.1's release run (release
-1.0: 0.146% and 0.124% at 133.4 mW). The specification's 2% per rail covers the chip's grid and the
-block's together, because the drops add, so the chip's grid may drop no more than 2% less the block's
-figure up to the feed points (1.89% on VDD and 1.91% on VSS with release 1.1's figures).
+With these sources the block's static drop in release 1.2's release run was 0.098% on VDD and
+0.090% on VSS at 106.2 mW at 120 MHz, and 0.108% and 0.099% at 118.0 mW at 133 MHz (typical corner,
+the testbench's workload run at the grade's clock; release 1.1: 0.103% and 0.090% at 103.9 mW,
+release 1.0: 0.146% and 0.124% at 133.4 mW). The specification's 2% per rail covers the chip's grid
+and the block's together, because the drops add, so the chip's grid may drop no more than 2% less the
+block's figure up to the feed points (1.89% on VDD and 1.90% on VSS with release 1.2's figures at
+133 MHz).
 
-Release 1.1 draws 103.9 mW at the workload, 29.6 mW less than release 1.0, and its clock network
-(buffers, inverters and clock gates) 23.1 mW of it, against 52.3 mW (run records Power breakdown of
-release 1.0 and of release 1.1). The average current per copy at 1.2 V is then about 87 mA, against
-111 mA. The saving comes from the clock network: in release 1.1 each clock gate drives a small tree
+Release 1.2 draws 106.2 mW at the workload at 120 MHz and 118.0 mW at 133 MHz, and its clock
+network (buffers, inverters and clock gates) 25.5 and 28.4 mW of it (run record Release 1.2). The
+average current per copy at 1.2 V is then about 89 mA at 120 MHz and 98 mA at 133 MHz. Release 1.1
+drew 103.9 mW, 29.6 mW less than release 1.0, and its clock network 23.1 mW, against 52.3 mW (run
+records Power breakdown of release 1.0 and of release 1.1), about 87 mA against 111 mA. The
+saving came from the clock network: in release 1.1 each clock gate drives a small tree
 of its own, whose buffers switch only while the gate is enabled, and the tree's leaves are smaller.
 Power was analysed at the workload only; idle and peak power were not.
 
@@ -93,7 +97,8 @@ The block itself has no TopMetal2 shape (``make top-metal2``).
 Clocks
 ------
 
-``clk`` runs at 120 MHz (8.333 ns). ``cfg_clk`` must be ``clk`` divided by 2 outside the block and
+``clk`` runs at 120 MHz (8.333 ns), or at 133 MHz (7.5 ns) in the faster grade (Speed grades,
+below). ``cfg_clk`` must be ``clk`` divided by 2 outside the block and
 reach its port as that divided clock, with its rising edges aligned with those of ``clk``.
 
 The configuration bus passes each transfer between the two clocks by a toggle handshake without
@@ -133,6 +138,8 @@ same period, so the warning does not appear there.
    ===========  =======  ==========  ============  ==========  ============
    Clock        Release  Slow, mean  Slow, spread  Fast, mean  Fast, spread
    ===========  =======  ==========  ============  ==========  ============
+   ``clk``      1.2      2.398       0.234         0.982       0.085
+   ``cfg_clk``  1.2      2.436       0.081         1.017       0.030
    ``clk``      1.1      2.412       0.410         0.986       0.149
    ``cfg_clk``  1.1      2.447       0.183         1.019       0.071
    ``clk``      1.0      2.449       0.239         1.040       0.104
@@ -140,26 +147,35 @@ same period, so the warning does not appear there.
    ===========  =======  ==========  ============  ==========  ============
 
 The figures come from the clock-tree report of each release run (``make clock-tree`` on its final
-layout with sign-off's extracted parasitics, run records Release 1.0 and Release 1.1), which gives
+layout with sign-off's extracted parasitics, run records Release 1.0, Release 1.1 and Release 1.2), which gives
 the late arrival of the rising edge at the register clock pins for each mode and corner, with the 5%
 derate. The spread is the 95th less the 5th percentile. The timing models carry each clock pin's
 insertion delay, without derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
 chip should clock the registers that talk to the block (the deserializer and formatter stages) at
 about the block's mean insertion delay, because the port budgets count from that mean. Release
 1.1's mean is 37 ps (slow) and 54 ps (fast) earlier than release 1.0's, so a chip tree balanced to
-release 1.0's views should be balanced again to release 1.1's.
+release 1.0's views should be balanced again to release 1.1's. Release 1.2's mean is 14 ps (slow)
+and 4 ps (fast) earlier than release 1.1's, and its spread is about half.
 
-The clock tree of release 1.1 has 1,316 clock gate copies and 5,590 buffers and inverters on the
+In release 1.2 a gate copy drives at most four leaf buffers, and after the tree, and again in the
+ECO on extracted parasitics, each gate whose registers arrive more than 60 ps early gets one or two
+``sg13g2_buf_1`` in front of its clock pin, and a late one moves to the net above its leaf buffer
+where that has room. The tree then has 1,491 gate copies and 6,161 buffers and inverters (113,927
+um2 together); the ``clk`` spread at slow is 234 ps, the worst clock-pin slew at typical 104.7 ps,
+and the port-register skew 0.125 ns for ``clk`` and 0.040 ns for ``cfg_clk``, both at slow. The
+port groups spread 178, 77, 29 and 84 ps (pixel inputs, pixel outputs, record outputs, bus).
+
+The clock tree of release 1.1 had 1,316 clock gate copies and 5,590 buffers and inverters on the
 way to the register clock pins (104,140 um2 together), against 4,569 gate copies and 2,617 buffers
-and inverters (202,779 um2) in release 1.0. A gate copy drives up to 5 registers directly, or up to
-8 leaf buffers (``sg13g2_buf_2``, sized up by the ECO where a clock pin's slew needs it) of up to 8
-registers each; the tree above has ``sg13g2_buf_4`` leaves,
-``sg13g2_buf_4`` and ``sg13g2_buf_8`` repeaters every 200 um and an ``sg13g2_buf_16`` root. The
-registers behind a gate therefore see one leaf buffer more than the gate's own clock pin, which is
-all that the tree builder balances, and the spread at slow grew from 239 to 410 ps. The worst clock
-pin slew at typical is 122.5 ps (limit 150 ps), and the port-register skew 0.343 ns for ``clk`` and
+and inverters (202,779 um2) in release 1.0. Its gate copies drove up to 5 registers directly, or up
+to 8 leaf buffers (``sg13g2_buf_2``, sized up by the ECO where a clock pin's slew needed it) of up to
+8 registers each; the tree above had ``sg13g2_buf_4`` leaves, ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` repeaters every 200 um and an ``sg13g2_buf_16`` root, as release 1.2's has. The
+registers behind a gate saw one leaf buffer more than the gate's own clock pin, which is all that
+the tree builder balances, and the spread at slow grew from 239 to 410 ps. Its worst clock pin slew
+at typical was 122.5 ps (limit 150 ps), and the port-register skew 0.343 ns for ``clk`` and
 0.112 ns for ``cfg_clk`` (limit 0.5 ns from the mean), both at slow. The spread of the port
-registers within a port group is 368 ps at the pixel inputs, 19 ps at the pixel outputs, 96 ps at
+registers within a port group was 368 ps at the pixel inputs, 19 ps at the pixel outputs, 96 ps at
 the record outputs and 218 ps at the bus, against a bar of 500 ps.
 
 Speed grades
@@ -185,10 +201,17 @@ faster grade the block's own share of a pixel input path shrinks from 5.033 to 4
 output path from 4.133 to 3.3 ns. The GDS, LEF, netlists, SPEF and the timing models serve both
 grades, since the models' arcs do not depend on the period.
 
-The clock tree is the same at both grades. In the third trial of the release 1.2 flow (run record
-Release 1.2 development runs) the ``clk`` registers' mean insertion delay was 2.398 ns at slow and
-0.982 ns at fast, with 234 and 85 ps from 5% to 95%, and ``cfg_clk``'s 2.436 and 1.017 ns. These
-are figures of a development layout, and the release run of release 1.2 will give the ones to use.
+The clock tree is the same at both grades. In release 1.2's release run (run record Release 1.2)
+the ``clk`` registers' mean insertion delay was 2.398 ns at slow and 0.982 ns at fast, with 234 and
+85 ps from 5% to 95%, and ``cfg_clk``'s 2.436 and 1.017 ns, with 81 and 30 ps. Against its
+budgets, with the chip's registers clocked at the block's mean insertion delay, the block keeps at
+133 MHz and slow (``make port-slack``) +0.681 ns at the pixel inputs (the pixel accept gate's enable
+from ``s_pix_tvalid``), +2.339 ns at the pixel outputs, +2.051 ns at the record outputs, +3.961 ns
+at the bus inputs and +5.214 ns at the bus outputs, and at least +0.134 ns of hold at fast (pixel
+outputs); at 120 MHz each setup figure is 0.833 ns larger. Where the chip clocks its registers at
+the ports later than the block's mean insertion delay, beyond the uncertainty, the difference comes
+off the setup figures at the inputs and off hold at the outputs; where earlier, off setup at the
+outputs and off hold at the inputs.
 
 Resets
 ------
@@ -332,14 +355,15 @@ ports of the netlists, LEF and models, the LEF's pin edges, sides and layers, it
 obstructions, the SDC and SPEF files, and the GDS outline, TopMetal1 and TopMetal2 against the LEF.
 It then times a few ports of each mode (8 in ``func``, 6 in ``shift``), for setup and hold at the
 slow and fast corners, on the block's netlist with its SPEF and on one copy of the models, and the
-slacks must agree within 5 ps. On the final layout of release 1.1's release run it gave 29 of 29
-items and 56 of 56 slacks within 1.1 ps (release 1.0: within 0.7 ps). ``make views-check-spoiled`` requires it to fail on a LEF without one
+slacks must agree within 5 ps. From release 1.2 on it also times the probed ports with the 133 MHz
+SDC. On the final layout of release 1.2's release run it gave 30 of 30 items and 88 of 88 slacks
+within 0.8 ps (release 1.1: 29 of 29 and 56 of 56 within 1.1 ps; release 1.0: within 0.7 ps). ``make views-check-spoiled`` requires it to fail on a LEF without one
 pin and on a model with 50 ps of setup added. Not compared are the netlist against the layout (LVS
 is in sign-off), the SPEF values, the slack at ports other than those probed and the insertion delays.
 
-The hand-off comes from the final layout of release 1.1, which signed off (run record Release 1.1):
-the views of a clean checkout of 4a89266 after ``make signoff``. Release 1.0's views (run record
-Release 1.0) are built with ``FLOW_RELEASE=1.0``; its LEF and release 1.1's have the same pins and
-outline.
+The hand-off comes from the final layout of release 1.2, which signed off at both grades (run record
+Release 1.2): the views of a clean checkout of 15c4185 after ``make signoff``. Release 1.1's views
+(run record Release 1.1) are built with ``FLOW_RELEASE=1.1`` and release 1.0's (run record Release
+1.0) with ``FLOW_RELEASE=1.0``; the three LEFs have the same pins and outline.
 ``make signoff`` builds the views after the ECO, and ``make views`` alone rebuilds them from the
 final database.

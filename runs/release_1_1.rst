@@ -201,7 +201,7 @@ each corner, SDC 123 kB a mode, Liberty models 221 to 222 kB each.
 
 Reports of this layout, with sign-off's extracted parasitics, are in ``release_1_1/`` (clock tree,
 port clocks, SRAM pins, worst paths, detours) and in ``doc/`` (stage slack, cloned
-registers); those of release 1.0 stay in ``release/``. The layout picture is ``layout.png``, and
+registers); those of release 1.0 stay in ``release/``. The layout picture is ``layout_release_1_1.png``, and
 release 1.0's is ``layout_release_1_0.png``.
 
 Not run or not met

@@ -180,7 +180,8 @@ capture register, which for the mean banks sits early in the tree, so their seen
 0.26 ns) stay under the 0.4 ns that the flow aims at the mean of the capture registers. Port slack
 at 133 MHz and slow (``make port-slack``): pixel inputs +0.681 ns (the accept gate's enable, whose
 copies now sit behind the balancing's delay buffers), pixel outputs +2.339, record outputs +2.051,
-bus inputs +3.961 and outputs +5.214 ns; hold at fast at least +0.355 ns. The worst SRAM input pin
+bus inputs +3.961 and outputs +5.214 ns; hold at fast at least +0.134 ns (pixel outputs; +0.355 ns
+is the pixel outputs' hold at slow, which an earlier version of this record gave as the fast figure). The worst SRAM input pin
 at slow is ``u_cell_buffer_2``'s ``A_MEN`` at 0.525 ns, 11.8% under the 0.595 ns limit, driven by an
 ``sg13g2_o21ai_1`` that the ECO's driver sizing does not touch (release 1.1: 0.436 ns).
 

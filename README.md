@@ -7,16 +7,32 @@ its projections, flags the pixels that lie too far from the interpolated templat
 by normalized cross-correlation and folds it into the template. It is hardened flat on IHP SG13G2
 at 120 MHz with eight SRAMs, and the chip places four copies.
 
-![Routed design of release 1.1, cells coloured by unit](runs/layout.png)
+![Routed design of release 1.2, cells coloured by unit](runs/layout.png)
 
-**Release 1.1 is signed off.** `make signoff`, run once without a break from a clean checkout of
+**Release 1.2 is signed off at two speed grades**, the specification's 120 MHz and 133 MHz (`clk`
+7.5 ns, `cfg_clk` 15 ns), on one layout. `make signoff`, run once without a break from a clean
+checkout of 15c4185 (run record Release 1.2 in `runs/`), ended with SIGNOFF PASS for both sign-off
+configurations, `trancoso_tmu` (120 MHz) and `trancoso_tmu_133` (133 MHz): 29 checks passed in
+each, lock, DRC with the kit's extra rules and LVS among them, and 5 had nothing to judge (frozen,
+rebuilt, levels, faults; and record, which `--record` wrote). Every own check
+passed at both grades where it takes the grade (floorplan, scan shift, X-state, netlist latency,
+reports, detours, views and `views-check`, LEF pins against release 1.0, power breakdown, SDC check,
+reset bounds), and each failed on its spoiled input as it must. `signoff run --release` of each
+configuration on the same layout also gave SIGNOFF PASS, with 30 checks.
+Setup at the slow corner is +0.356 ns at 133 MHz and +1.189 ns at 120 MHz (release 1.1: +0.797 ns),
+hold at fast +0.080 ns. The block draws 106.2 mW at the workload at 120 MHz (release 1.1: 103.9 mW,
+target 113 mW) and 118.0 mW at 133 MHz, and its clock network 25.5 and 28.4 mW (23.1 mW, target
+36 mW).
+
+**Release 1.1 stays signed off** at its commit. `make signoff`, run once without a break from a clean checkout of
 4a89266 (run record Release 1.1 in `runs/`), ended with SIGNOFF PASS: 28 checks passed, DRC with the
 kit's extra rules and LVS among them, and 6 had nothing to judge (lock, which had no locked files
 beside the clone and passed as `signoff run --only lock` on the same locked files; frozen, rebuilt,
 levels, faults; and record, which `--record` wrote). Every own check
 passed (floorplan, scan shift, X-state, netlist latency, reports, detours, views and `views-check`,
 LEF pins against release 1.0, power breakdown), and each failed on its spoiled input as it must.
-`signoff run --release` on the same layout also gave SIGNOFF PASS, with 29 checks.
+`signoff run --release` on the same layout also gave SIGNOFF PASS, with 29 checks. In later
+checkouts `FLOW_RELEASE=1.1` selects its flow settings (Release 1.2, below).
 The block draws 103.9 mW at the workload (release 1.0: 133.4 mW), and its clock network 23.1 mW
 (52.3 mW).
 
@@ -72,97 +88,97 @@ Open in release 1.1: the `clk` spread at slow grew from 239 to 410 ps and the po
 from 0.206 to 0.343 ns (limit 0.5 ns), because the registers below a gate come one leaf buffer after
 the gate's clock pin, which is all that the tree builder sees. Both stay within their bars.
 
-## Release 1.2: 133 MHz speed grade (in preparation)
+## Release 1.2: 133 MHz speed grade
 
-Release 1.2 is to sign one layout off at two grades, the specification's 120 MHz and 133 MHz
-(`clk` 7.5 ns, `cfg_clk` 15 ns, 533 Mpixel/s), with every target of release 1.1 kept at 120 MHz.
-It is not signed off yet: its release run, one `make signoff` from a clean checkout of the release
-commit with both grades' whole sign-off runs side by side, has not been run, and `FLOW_RELEASE`
-stays 1.1 by default until the commit that it signs off. What is in place:
+Release 1.2 signs one layout off at two grades: the specification's 120 MHz and 133 MHz (`clk`
+7.5 ns, `cfg_clk` 15 ns, 533 Mpixel/s), with every target of release 1.1 kept at 120 MHz. The
+outline, pins, macro placement, power grid and RTL are those of release 1.0; the LEF's pins are
+identical (`make lef-pins-check`). What changed:
 
 - constraints by grade from one source (`constraints/write_sdc.py`): `func.sdc` at 8.333 ns,
   `func_133.sdc` at 7.5 ns and the flow's `flow_133.sdc`, with the reset release bounds written from
   the clock periods and held to them by `make reset-bounds`;
-- the sign-off configurations `signoff/trancoso_tmu.toml` and `signoff/trancoso_tmu_133.toml` with
+- the sign-off configurations `signoff/trancoso_tmu.toml` and `signoff/trancoso_tmu_133.toml`, with
   the tables that both grades share in `signoff/trancoso_tmu_common.toml`, and the grade as a
   setting (`GRADE=120` or `133`) of every own report and of `views-check`;
-- the flow of release 1.2 (`FLOW_RELEASE=1.2`): timed at 7.5 ns from synthesis to the ECO, an SRAM
-  clock lead by macro (0.85 ns for the variance, 0.7 ns for the cell buffers, 0.4 ns for the mean
-  banks), gate copies of at most four leaf buffers, the gates balanced against the free registers
-  after the tree and again in the ECO, and a delay cell on input-port hold paths under 0.15 ns.
+- the flow of release 1.2 (`FLOW_RELEASE=1.2`, the default): timed at 7.5 ns from synthesis to the
+  ECO with 0.3 ns of setup margin, an SRAM clock lead by macro (0.85 ns for the variance, 0.7 ns for
+  the cell buffers, 0.4 ns for the mean banks), gate copies of at most four leaf buffers, the gates
+  balanced against the free registers after the tree and again in the ECO on extracted parasitics,
+  and a delay cell on input-port hold paths under 0.15 ns.
 
-`make route FLOW_RELEASE=1.1` from a clean clone of b5a5bf0, with the release 1.2 flow already in
-it, gave release 1.1's databases at every stage from synthesis to detailed routing and fill, by the
-flow's checksums (run record Release 1.2 development runs). The flow files have changed since only
-in steps that run behind release 1.2's settings and in when the flow writes its release record, and
-the run is to be repeated from the release commit.
+The levers were judged at the clock-tree stage and on three routed trials (run record Release 1.2
+development runs); the release run rebuilt the third trial's layout bit for bit (run record Release
+1.2). `make route FLOW_RELEASE=1.1` from a clean clone of the release commit gave release 1.1's
+databases by the flow's checksums at every stage from synthesis to fill but global routing, whose
+database differs in one flag bit in 586 records while the routed database built from it equals
+release 1.1's (run record Release 1.2).
 
-The third routed trial of the release 1.2 flow (run record Release 1.2 development runs, layout from
-909d339 in a build folder of its own) gave these figures on sign-off's timing, power and IR checks
-and the own reports, and passed the own checks (floorplan, scan shift, X-state, netlist latency,
-detours, reset bounds, views with `views-check` at both grades, LEF pins against release 1.0), each
-of which also failed on its spoiled input (`make spoiled`). Its
-whole sign-off run was not made; the second trial, whose ECO differs only in the gate balance,
-passed every check of the 133 MHz configuration, DRC with the kit's extra rules and LVS among them,
-in two runs (record was not run).
-
-| Figure | Release 1.1 | 1.2 trial, 120 MHz | 1.2 trial, 133 MHz |
+| Figure | Release 1.1 | Release 1.2, 120 MHz | Release 1.2, 133 MHz |
 |---|---|---|---|
 | setup slow / typical / fast (`func`) | +0.797 / +2.537 / +3.398 ns | +1.189 / +2.873 / +3.465 ns | +0.356 / +2.040 / +2.632 ns |
 | hold slow / typical / fast (`func`) | +0.223 / +0.134 / +0.075 ns | +0.222 / +0.127 / +0.080 ns | the same |
 | `shift` setup / hold, slow to fast | +5.999 to +8.365 / +0.075 to +0.223 ns | +6.467 to +8.409 / +0.080 to +0.222 ns | the same |
 | power at the workload, typical | 103.9 mW | 106.2 mW | 118.0 mW |
 | clock network: buffers, inverters and gates | 23.1 mW | 25.5 mW | 28.4 mW |
-| static IR drop, worst rail | 0.103% | 0.098% | 0.108% |
+| static IR drop, VDD / VSS | 0.103% / 0.090% | 0.098% / 0.090% | 0.108% / 0.099% |
 | `clk` insertion at slow, mean (5% to 95% spread) | 2.412 ns (410 ps) | 2.398 ns (234 ps) | the same |
 | `clk` insertion at fast, mean (spread) | 0.986 ns (149 ps) | 0.982 ns (85 ps) | the same |
 | clock-pin slew at typical, port-register skew | 122.5 ps, 0.343 ns | 104.7 ps, 0.125 ns | the same |
 | worst stage (stage table) | s02 +0.797 ns | s02 +1.189 ns, 0 of 17 negative | s02 +0.356 ns, 0 of 17 negative |
 | worst SRAM input pin slew at slow (limit 0.595 ns) | 0.436 ns | 0.525 ns (11.8% margin) | the same |
-| SRAM lead seen by the worst read path (variance) | 0.304 ns (-0.036 ns at 7.5 ns) | 0.894 ns | read +0.603 ns |
+| SRAM lead seen by the variance read path | 0.304 ns | 0.894 ns | read +0.603 ns |
 
-Open for release 1.2: the release run with both grades' whole sign-off and every own check; the
-capture registers of the cell buffers sit three repeaters from the macros (the 133 MHz grade's worst
-path, +0.356 ns), which a placement next to the macro pins could shorten and which was not tried.
+Open in release 1.2: the capture registers of the cell buffers sit three repeaters from their
+macros, and that read is the worst path of both grades (+0.356 ns at 133 MHz); placing them at the
+macro pins was not tried. Power is reported at the workload only, with activity from a simulation
+without cell delays. The worst SRAM input pin slew margin fell from 27% in release 1.1 to 11.8%,
+above the 10% target, on an `sg13g2_o21ai_1` driver that the ECO's sizing does not touch.
+Read offline on the final layout, the paths out of those registers have at least +2.255 ns and the
+next worst endpoints +0.603 ns (variance read) and +0.630 ns, so the move would lift the 133 MHz
+slack to about +0.6 ns at most (an estimate, not a run; run record Release 1.2).
 
 ## Targets and results
 
-Release 1.1's figures are from its release run (run record Release 1.1 in `runs/`): the layout that
-a clean checkout of 4a89266 builds, with the whole `signoff run` and the own checks of `make signoff`.
+Release 1.2's figures are from its release run (run record Release 1.2 in `runs/`): the layout that
+a clean checkout of 15c4185 builds, with the whole `signoff run` of both grades and the own checks
+of `make signoff`; "the same" in the 133 MHz column means the figure does not depend on the grade.
+Release 1.1's are from its release run (run record Release 1.1): the layout that a clean checkout of
+4a89266 builds.
 Release 1.0's are from its release run at 0587afa (run record Release 1.0). Slow corner with maximum
 RC, fast corner with minimum RC, 5% OCV.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Status |
-|---|---|---|---|---|
-| core clock, setup | 8.333 ns | WNS +0.613 ns at slow in `func`, TNS 0 | WNS +0.797 ns at slow in `func`, TNS 0 | met |
-| hold, slow and fast corner | 0 ns or more | +0.214 ns slow, +0.068 ns fast | +0.223 ns slow, +0.075 ns fast | met |
-| AXI4-Lite clock, scan shift | 16.666 ns, 20 ns | `shift` setup +5.775 ns, hold +0.068 ns | `shift` setup +5.999 ns, hold +0.075 ns | met |
-| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | the same | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | 0 pins over at every corner in both modes; worst SRAM pin 0.582 ns against 0.595 | 0 pins over; worst SRAM pin 0.436 ns against 0.595, worst SRAM output 47.7 fF against 64 | met |
-| clock-pin slew | 150 ps at typical | 132.4 ps, 0 of 13,123 pins over | 122.5 ps, 0 of 13,123 pins over | met |
-| port-register skew | 0.5 ns from the mean (`func`) | 0.206 ns `clk`, 0.082 ns `cfg_clk` | 0.343 ns `clk`, 0.112 ns `cfg_clk` | met |
-| port-register spread, own check | 500 ps in one port group (floorplan note) | 176, 32, 80, 159 ps at slow | 368, 19, 96, 218 ps at slow | met |
-| clock insertion, slow / fast | reported | `clk` 2.449 / 1.040 ns mean, 239 / 104 ps spread (5% to 95%) | `clk` 2.412 / 0.986 ns mean, 410 / 149 ps spread | reported |
-| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.725 ns | 0 of 17 stages negative, worst s02 +0.797 ns (Stage slack, in `doc/`) | met |
-| cloned registers | list from the routed database | none cloned | none cloned (Broadcast and cloned registers, in `doc/`) | met |
-| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing | 0 after routing | met |
-| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | 512, RTL and routed netlist | met |
-| compare start | exactly 112 cycles | 112, RTL and routed netlist | 112, RTL and routed netlist | met |
-| template write | at most 16 cycles | 15, RTL and routed netlist | 15, RTL and routed netlist | met |
-| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same (RTL unchanged) | met |
-| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | 24 of 24; pass; pass | met |
-| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 96,237 placed; 1.716 mm2 of standard cells | 74,170 synthesized, 69,802 without buffers and ties, 95,723 placed; 1.622 mm2 | met against the corrected plan |
-| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | the same outline | met |
-| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | floorplan check 13 of 13; LEF pins identical to 1.0 (273 pins, 460 shapes) | met |
-| TopMetal2 | left to the chip | no shape (`make top-metal2`) | no shape (`make top-metal2`) | met |
-| power at the workload | 1.0: reported; 1.1: at most 113 mW | 133.4 mW at typical | 103.9 mW at typical (Power breakdown of release 1.1, in `runs/`) | met |
-| clock network power | 1.1: at most 36 mW | 52.3 mW (Power breakdown of release 1.0, in `runs/`) | 23.1 mW | met |
-| static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW | 0.103% VDD, 0.090% VSS at 103.9 mW | met |
-| DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | pass, 862 rules with the extra rules (the same limits) | met |
-| LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | pass, 13 of 13 items | met |
-| antennas | clean | 0 nets | 0 nets | met |
-| scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | met |
-| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | `views-check` 29 of 29 items, 56 of 56 slacks within 1.1 ps | met |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 120 MHz | Release 1.2, 133 MHz | Status |
+|---|---|---|---|---|---|---|
+| core clock, setup | 8.333 ns; 7.5 ns at 133 MHz | WNS +0.613 ns at slow in `func`, TNS 0 | WNS +0.797 ns at slow in `func`, TNS 0 | WNS +1.189 ns at slow in `func`, TNS 0 | WNS +0.356 ns at slow in `func` at 7.5 ns, TNS 0 | met |
+| hold, slow and fast corner | 0 ns or more | +0.214 ns slow, +0.068 ns fast | +0.223 ns slow, +0.075 ns fast | +0.222 ns slow, +0.080 ns fast | the same | met |
+| AXI4-Lite clock, scan shift | 16.666 ns (15 ns at 133 MHz), 20 ns | `shift` setup +5.775 ns, hold +0.068 ns | `shift` setup +5.999 ns, hold +0.075 ns | `shift` setup +6.467 ns, hold +0.080 ns | `cfg_clk` at 15 ns; `shift` the same | met |
+| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | the same | `sdc`, `constrained` and `exceptions` pass | the same, at 7.5 and 15 ns | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | 0 pins over at every corner in both modes; worst SRAM pin 0.582 ns against 0.595 | 0 pins over; worst SRAM pin 0.436 ns against 0.595, worst SRAM output 47.7 fF against 64 | 0 pins over; worst SRAM pin 0.525 ns against 0.595, worst SRAM output 47.6 fF against 64 | the same | met |
+| clock-pin slew | 150 ps at typical | 132.4 ps, 0 of 13,123 pins over | 122.5 ps, 0 of 13,123 pins over | 104.7 ps, 0 of 13,123 pins over | the same | met |
+| port-register skew | 0.5 ns from the mean (`func`) | 0.206 ns `clk`, 0.082 ns `cfg_clk` | 0.343 ns `clk`, 0.112 ns `cfg_clk` | 0.125 ns `clk`, 0.040 ns `cfg_clk` | the same | met |
+| port-register spread, own check | 500 ps in one port group (floorplan note) | 176, 32, 80, 159 ps at slow | 368, 19, 96, 218 ps at slow | 178, 77, 29, 84 ps at slow | the same | met |
+| clock insertion, slow / fast | reported | `clk` 2.449 / 1.040 ns mean, 239 / 104 ps spread (5% to 95%) | `clk` 2.412 / 0.986 ns mean, 410 / 149 ps spread | `clk` 2.398 / 0.982 ns mean, 234 / 85 ps spread | the same | reported |
+| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.725 ns | 0 of 17 stages negative, worst s02 +0.797 ns (Stage slack, in `doc/`) | 0 of 17 stages negative, worst s02 +1.189 ns | 0 of 17 stages negative, worst s02 +0.356 ns (Stage slack at 133 MHz, in `doc/`) | met |
+| cloned registers | list from the routed database | none cloned | none cloned (Broadcast and cloned registers, in `doc/`) | none cloned | none cloned | met |
+| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing | 0 after routing | 0 after routing | the same layout | met |
+| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | 512, RTL and routed netlist | 512, RTL and routed netlist | the same | met |
+| compare start | exactly 112 cycles | 112, RTL and routed netlist | 112, RTL and routed netlist | 112, RTL and routed netlist | the same | met |
+| template write | at most 16 cycles | 15, RTL and routed netlist | 15, RTL and routed netlist | 15, RTL and routed netlist | the same | met |
+| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same (RTL unchanged) | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same, the bench at 7.5 ns | met |
+| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | 24 of 24; pass; pass | 24 of 24; pass; pass | the same | met |
+| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 96,237 placed; 1.716 mm2 of standard cells | 74,170 synthesized, 69,802 without buffers and ties, 95,723 placed; 1.622 mm2 | 74,170 synthesized, 69,802 without buffers and ties, 96,682 placed; 1.633 mm2 | the same layout | met against the corrected plan |
+| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | the same outline | the same outline | the same | met |
+| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | floorplan check 13 of 13; LEF pins identical to 1.0 (273 pins, 460 shapes) | floorplan check 13 of 13; LEF pins identical to 1.0 | the same | met |
+| TopMetal2 | left to the chip | no shape (`make top-metal2`) | no shape (`make top-metal2`) | no shape (`make top-metal2`) | the same | met |
+| power at the workload | 1.0: reported; 1.1, and 1.2 at 120 MHz: at most 113 mW; 1.2 at 133 MHz: reported | 133.4 mW at typical | 103.9 mW at typical (Power breakdown of release 1.1, in `runs/`) | 106.2 mW at typical (Release 1.2, in `runs/`) | 118.0 mW at typical, reported | met |
+| clock network power | 1.1, and 1.2 at 120 MHz: at most 36 mW; 1.2 at 133 MHz: reported | 52.3 mW (Power breakdown of release 1.0, in `runs/`) | 23.1 mW | 25.5 mW | 28.4 mW, reported | met |
+| static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW | 0.103% VDD, 0.090% VSS at 103.9 mW | 0.098% VDD, 0.090% VSS at 106.2 mW | 0.108% VDD, 0.099% VSS at 118.0 mW | met |
+| DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | pass, 862 rules with the extra rules (the same limits) | pass, 862 rules with the extra rules (the same limits) | the same | met |
+| LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | pass, 13 of 13 items | pass, 13 of 13 items | the same | met |
+| antennas | clean | 0 nets | 0 nets | 0 nets | the same | met |
+| scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,637 to 1,644 flops, shift passes (3,544 cycles) | the same | met |
+| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | `views-check` 29 of 29 items, 56 of 56 slacks within 1.1 ps | `views-check` 30 of 30 items, 88 of 88 slacks within 0.8 ps, at both grades | the same | met |
 
 The block is one flat level, so there is no hierarchy to time flat. Sign-off reads the SRAMs as
 black boxes in DRC and LVS, so the 1.92 um seams between them are checked only by the floorplan
@@ -212,7 +228,9 @@ the placed database, the reset-bound check on the synthesized netlist, the floor
 run on spoiled settings. `.ci/run` calls it with an empty HOME, as two jobs so that the RTL
 checks run while the flow places the block. In one job it took 1,588 s in CI at 7032daa; as two
 jobs it took 20 min 21 s from a fresh clone on this machine at 4 threads a job, beside other runs,
-and 795 s at the release 1.1 commit 4a89266 (flow of release 1.1) on 7 cores beside the release run.
+795 s at the release 1.1 commit 4a89266 (flow of release 1.1) on 7 cores beside the release run,
+and 976 s at the release 1.2 commit 15c4185 (flow of release 1.2), also on 7 cores beside its release
+run.
 Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`, `make place`,
 `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make reports` (stage slack,
 cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `make detours-grt`,
@@ -246,10 +264,10 @@ The project's own checks follow (`make signoff-own`): the floorplan check, `scan
 where it must fail, those that take the grade at both. `reset-bounds` holds the release bound of
 each reset port (`set_max_delay` from `rst_n` and `cfg_rst_n`) to the shortest period of the clocks
 whose registers the port reaches, in the functional SDC of each grade, so `rst_n` is held to the
-`clk` period and `cfg_rst_n` to the `cfg_clk` period. In release 1.1's release run on 8 cores
-the flow to GDS took 50 minutes, the ECO 37, the sign-off command 2 h 7 min at make's default of
-6 jobs (DRC alone 7,624 s) and the own checks 31 minutes, 4 h 5 min in all (release 1.0: about 64,
-40, 125 and 40 minutes). It runs outside CI. Only SIGNOFF PASS from the command at both grades,
+`clk` period and `cfg_rst_n` to the `cfg_clk` period. In release 1.2's release run the flow to
+GDS took 62 minutes and the ECO 50 on 8 cores, the two sign-off runs side by side 2 h 13 min on 15
+cores (DRC alone 7,939 and 7,946 s) and the own checks 50 minutes, 4 h 55 min in all (release 1.1:
+50, 37, 127 for one grade and 31 minutes; release 1.0: about 64, 40, 125 and 40 minutes). It runs outside CI. Only SIGNOFF PASS from the command at both grades,
 with every own check passing, signs the block off. `FLOW_RELEASE=1.0` on the command line builds
 and signs off release 1.0 instead; a build folder made for one release starts again from synthesis
 for the other.
@@ -258,22 +276,23 @@ for the other.
 
 `make views` writes them to `build/views/` from the final layout (`make signoff` builds them after
 the ECO). They are built, not committed. The integration notes (Trancoso-TMU integration notes)
-say how to use them. In release 1.1's release run:
+say how to use them. In release 1.2's release run:
 
 | View | Files | Size |
 |---|---|---|
-| GDS with the SRAM cells merged in | `trancoso_tmu.gds` | 130.3 MB |
+| GDS with the SRAM cells merged in | `trancoso_tmu.gds` | 130.6 MB |
 | LEF abstract (pins, obstructions on Metal1 to Metal5, TopMetal1 supply stripes as pins) | `trancoso_tmu.lef` | 52 kB |
-| Verilog netlist, without and with supply pins | `trancoso_tmu.v`, `trancoso_tmu_pg.v` | 22.3 MB, 25.2 MB |
-| SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 101.5 MB each |
-| standalone SDC per grade and mode | `trancoso_tmu_{func,shift}.sdc`, and `trancoso_tmu_func_133.sdc` for 133 MHz | 123 kB each (func and shift) |
+| Verilog netlist, without and with supply pins | `trancoso_tmu.v`, `trancoso_tmu_pg.v` | 22.5 MB, 25.4 MB |
+| SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 101.9 MB each |
+| standalone SDC per grade and mode | `trancoso_tmu_{func,shift}.sdc`, and `trancoso_tmu_func_133.sdc` for 133 MHz | 122 kB each |
 | Liberty models per mode at slow and fast, for max and min analysis | `trancoso_tmu_{func,shift}_{slow,fast}[_min].lib` | 221 to 222 kB each |
 
 Only the functional SDC differs between the grades. The GDS, LEF, netlists, SPEF and the Liberty
 models, which are written from the 120 MHz SDC, serve both. `make views-check` also times the probed
-ports with the 133 MHz SDC, on the block and on its models. In release 1.1, before the grades,
-`make views-check` held them to one another and to the block's own timing: 29 of 29 items passed,
-and 56 of 56 slacks at the probed ports agreed within 1.1 ps (release 1.0: within 0.7 ps). The LEF's
-273 pins with 460 shapes and its outline equal release 1.0's (`make lef-pins-check`), so a chip
-floorplan made for release 1.0 takes release 1.1 without change; its clock insertion delay is 37 ps
-shorter at slow (Trancoso-TMU integration notes, Clocks).
+ports with the 133 MHz SDC, on the block and on its models. In release 1.2's release run it held
+them to one another and to the block's own timing: 30 of 30 items passed, and 88 of 88 slacks at
+the probed ports, at both grades, agreed within 0.8 ps (release 1.1: 29 of 29 and 56 of 56 within
+1.1 ps, one grade). The LEF's 273 pins with 460 shapes and its outline equal release 1.0's (`make
+lef-pins-check`), so a chip floorplan made for release 1.0 or 1.1 takes release 1.2 without change;
+its mean clock insertion delay is 14 ps shorter at slow than release 1.1's (Trancoso-TMU
+integration notes, Clocks).
