@@ -1,8 +1,9 @@
 // The AXI4-Lite slave takes one transfer at a time on cfg_clk and passes it to tmu_regs on clk by a
 // toggle handshake. It holds the address and data, flips the request toggle, and answers once the
 // acknowledge toggle has caught up. The request half is never touched by cfg_rst_n and is cleared
-// by rst_n only synchronously, so neither reset alone can leave the toggles unequal. While rst_n is
-// seen asserted, nothing is accepted and a pending transfer is answered with SLVERR.
+// by rst_n only synchronously, so neither reset alone can leave the toggles unequal. Every bus output
+// comes from a register, so that rst_n, which the master does not share, never moves one between
+// cfg_clk edges. A transfer taken while rst_n is seen asserted is answered with SLVERR.
 module tmu_axil_slave (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -51,6 +52,7 @@ module tmu_axil_slave (
   // Transfer state
   logic write_ready;
   logic read_ready;
+  logic free;
   logic busy;
   logic busy_write;
   logic answered;
@@ -60,16 +62,21 @@ module tmu_axil_slave (
   logic request_free;
   logic start_allowed;
   logic write_offered;
+  logic start_write;
+  logic start_read;
   logic write_accept;
   logic read_accept;
   logic response_taken;
   logic waiting;
 
   assign request_free = bus_request_toggle == bus_acknowledge_toggle;
-  assign start_allowed = settled && core_reset_n && request_free && !busy && !write_ready && !read_ready;
+  // cfg_rst_n clears settled and free, so its assertion can only withdraw a start, never make one.
+  assign start_allowed = settled && free && core_reset_n && request_free;
   assign write_offered = s_cfg_awvalid && s_cfg_wvalid;
-  assign write_accept = s_cfg_awready && write_offered;
-  assign read_accept = s_cfg_arready && s_cfg_arvalid;
+  assign start_write = start_allowed && write_offered;
+  assign start_read = start_allowed && !write_offered && s_cfg_arvalid;
+  assign write_accept = write_ready && write_offered;
+  assign read_accept = read_ready && s_cfg_arvalid;
   assign response_taken = (s_cfg_bvalid && s_cfg_bready) || (s_cfg_rvalid && s_cfg_rready);
   assign waiting = busy && !answered;
 
@@ -90,13 +97,15 @@ module tmu_axil_slave (
     if (!cfg_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
+      free <= 1'b0;
       busy <= 1'b0;
       busy_write <= 1'b0;
       answered <= 1'b0;
       response_error <= 1'b0;
     end else begin
-      write_ready <= start_allowed && write_offered;
-      read_ready <= start_allowed && !write_offered && s_cfg_arvalid;
+      write_ready <= start_write;
+      read_ready <= start_read;
+      free <= !start_write && !start_read && !write_accept && !read_accept && (response_taken || !busy);
 
       if (write_accept || read_accept) begin
         busy <= 1'b1;
@@ -133,47 +142,50 @@ module tmu_axil_slave (
   end
 
   // Request half of the handshake
-  logic request_clk;
-  logic request_load;
-
-  assign request_load = write_accept || read_accept || !core_reset_n;
+  // The address, data and direction are loaded at the edge that raises a ready, from the offer that
+  // the ready answers, and stay until the next start. Only the toggle is loaded at the handshake edge,
+  // so a reset that withdraws the ready there decides one flop, and the clk side sees either the whole
+  // request or none.
+  logic hold_clk;
 
   tmu_clock_gate u_request_gate (
     .clk(cfg_clk),
-    .enable(request_load),
+    .enable(start_write || start_read || !core_reset_n),
     .test_enable(test_enable),
-    .gated_clk(request_clk)
+    .gated_clk(hold_clk)
   );
 
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge hold_clk) begin
     if (!core_reset_n) begin
-      bus_request_toggle <= 1'b0;
       bus_request_write <= 1'b0;
       bus_request_address <= '0;
       bus_request_data <= '0;
       bus_request_strobe <= '0;
     end else begin
-      bus_request_toggle <= !bus_request_toggle;
-      bus_request_write <= write_accept;
-      bus_request_address <= write_accept ? s_cfg_awaddr[11:2] : s_cfg_araddr[11:2];
+      bus_request_write <= start_write;
+      bus_request_address <= start_write ? s_cfg_awaddr[11:2] : s_cfg_araddr[11:2];
       bus_request_data <= s_cfg_wdata;
       bus_request_strobe <= s_cfg_wstrb;
     end
   end
 
-  // Bus outputs. A ready raised just before rst_n asserts is withdrawn, so that nothing is accepted
-  // while the core is in reset, and the offer waits for the release.
-  assign s_cfg_awready = write_ready && core_reset_n;
-  assign s_cfg_wready = write_ready && core_reset_n;
-  assign s_cfg_arready = read_ready && core_reset_n;
+  always_ff @(posedge cfg_clk) begin
+    bus_request_toggle <= core_reset_n && (bus_request_toggle != (write_accept || read_accept));
+  end
+
+  // Bus outputs
+  assign s_cfg_awready = write_ready;
+  assign s_cfg_wready = write_ready;
+  assign s_cfg_arready = read_ready;
   assign s_cfg_bvalid = busy && answered && busy_write;
   assign s_cfg_rvalid = busy && answered && !busy_write;
   assign s_cfg_bresp = {s_cfg_bvalid && response_error, 1'b0};
   assign s_cfg_rresp = {s_cfg_rvalid && response_error, 1'b0};
   assign s_cfg_rdata = (s_cfg_rvalid && !response_error) ? read_data : '0;
 
-  // A new request is only made once the last one has been acknowledged
-  a_request_free: assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n)
-    !((write_accept || read_accept) && !request_free));
+  // A new request is only made once the last one has been acknowledged. A transfer taken while the
+  // core is in reset makes none, and the toggles may still differ then, as the halves are cleared.
+  a_request_free: assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n || test_enable)
+    !((write_accept || read_accept) && core_reset_n && !request_free));
 
 endmodule

@@ -378,10 +378,10 @@ module tmu_framing (
   assign framing_busy = receiving || a_valid || b_valid || cell_done || error_valid;
 
   // One beat ends at most one cell.
-  assert property (@(posedge clk) disable iff (!rst_n) !(cell_done && error_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable) !(cell_done && error_valid));
 
   // A cell only arrives under a legal geometry.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !receiving || (cfg_width[1:0] == 2'd0 && cfg_width >= 6'd16 && cfg_width <= 6'd32
                    && cfg_height[1:0] == 2'd0 && cfg_height >= 7'd32 && cfg_height <= 7'd64));
 

@@ -5,6 +5,7 @@
 module tmu_memory_access (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // framing and pass, cell buffer
   input  logic        cb_write_enable,
@@ -180,9 +181,9 @@ module tmu_memory_access (
   end
 
   // Sharing rules
-  a_slot_shared: assert property (@(posedge clk) disable iff (!rst_n)
+  a_slot_shared: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !(cb_write_enable && cb_read_enable && (cb_write_slot == cb_read_slot)));
-  a_indirect_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_indirect_alone: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !((indirect_read || indirect_write)
       && (mean_read_enable || var_read_enable || mean_even_write_enable || mean_odd_write_enable || var_write_enable)));
 

@@ -1027,21 +1027,21 @@ module tmu_pass_control
   // rules of the specification
   localparam logic signed [PHASE_BITS-1:0] PHASE_LIMIT = PHASE_BITS'(16 * PHASE_RANGE);
 
-  a_phase_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_phase_in_range: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !phase_valid
       || ($signed(phase_x) >= -PHASE_LIMIT && $signed(phase_x) <= PHASE_LIMIT
           && $signed(phase_y) >= -PHASE_LIMIT && $signed(phase_y) <= PHASE_LIMIT))
     else $error("phase outside the search range");
 
-  a_one_cell_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_cell_waiting: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !cell_done || !pending_valid)
     else $error("cell_done while the previous cell waits for its phase");
 
-  a_passes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_passes_apart: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !(pass_start && s00_valid) || s00_last)
     else $error("pass starts before the previous pass has read its last beat");
 
-  a_writes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_writes_apart: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !(s14_pass_start && s15_active) || s15_end)
     else $error("write side starts before the previous pass has written");
 

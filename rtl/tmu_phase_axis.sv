@@ -358,9 +358,9 @@ module tmu_phase_axis
   end
 
   // Normalized operands stay within -510 to 510.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !scale_term || (cell_term_next >= -10'sd510 && cell_term_next <= 10'sd510));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !scale_active || (template_term_next >= -10'sd510 && template_term_next <= 10'sd510));
 
 endmodule

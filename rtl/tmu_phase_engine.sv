@@ -432,10 +432,10 @@ module tmu_phase_engine
   end
 
   // Cells are at least 128 cycles apart, so a phase never starts while one runs.
-  assert property (@(posedge clk) disable iff (!rst_n) !(cell_done && running));
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable) !(cell_done && running));
 
   // Both axes are finished before the phase register is loaded.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !(running && cycle == 7'(PHASE_LOAD)) || (finished_x && finished_y));
 
 endmodule

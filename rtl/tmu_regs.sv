@@ -144,7 +144,9 @@ module tmu_regs (
   // Memory read sequence: presented, in the macro, in the capture register, in the read stage of
   // the memory access unit. The read stage splits the selection among the macros' capture registers,
   // which lie across the die, from the response register, so that each cycle crosses the die once.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers that drive the macros' pins and the response are cleared by rst_n at a clk edge,
+  // so that a reset never moves a memory pin, the acknowledge or the response between edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_step <= '0;
     end else begin
@@ -156,12 +158,18 @@ module tmu_regs (
   assign indirect_read_capture = read_step[2];
 
   // Memory write and template invalidation, one cycle each
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       indirect_write <= 1'b0;
-      template_invalidate <= 1'b0;
     end else begin
       indirect_write <= write_memory;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_invalidate <= 1'b0;
+    end else begin
       template_invalidate <= write_memory || write_geometry;
     end
   end
@@ -305,6 +313,8 @@ module tmu_regs (
   end
 
   // MEM_ADDR
+  // The memory and index select the macro pins of indirect accesses, so they are cleared at a clk
+  // edge like the access registers.
   logic mem_addr_clk;
 
   tmu_clock_gate u_mem_addr_gate (
@@ -314,7 +324,7 @@ module tmu_regs (
     .gated_clk(mem_addr_clk)
   );
 
-  always_ff @(posedge mem_addr_clk or negedge rst_n) begin
+  always_ff @(posedge mem_addr_clk) begin
     if (!rst_n) begin
       indirect_memory <= 2'd0;
       indirect_index <= '0;
@@ -364,9 +374,9 @@ module tmu_regs (
   end
 
   // Memory access rules
-  a_memory_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_memory_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !((indirect_read || indirect_write) && cfg_enable));
-  a_geometry_legal: assert property (@(posedge clk) disable iff (!rst_n)
+  a_geometry_legal: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     (cfg_height[1:0] == 2'b00) && (cfg_height >= 7'd32) && (cfg_height <= 7'd64) && (cfg_width[1:0] == 2'b00));
 
 endmodule

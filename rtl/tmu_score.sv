@@ -365,19 +365,19 @@ module tmu_score
                    || error_valid || m_rec_tvalid;
 
   // rules of the specification
-  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !queue_push || queue_count != 3'd4 || send_queued)
     else $error("error-record queue overflow");
 
-  a_one_score_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_score_at_a_time: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !sums_valid || (!score_running && !record_pending))
     else $error("cell sums arrive while the previous score is running");
 
-  a_score_before_record: assert property (@(posedge clk) disable iff (!rst_n)
+  a_score_before_record: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !record_due || !score_running)
     else $error("record due before its score is ready");
 
-  a_variance_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_variance_range: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !(phase_moments && step_done)
       || (a_sum[39:36] == 4'd0 && b_sum[39:36] == 4'd0))
     else $error("variance sum outside 0 to 2^36");

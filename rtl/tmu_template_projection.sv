@@ -276,13 +276,13 @@ module tmu_template_projection
   assign tproj_sum = committed_sum;
 
   // At most one update waits for its commit, and the phases ahead of it fit the counter.
-  assert property (@(posedge clk) disable iff (!rst_n) updates_now <= 3'd1 && phases_now <= 3'd3);
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable) updates_now <= 3'd1 && phases_now <= 3'd3);
 
   // Consecutive writes never go to the same template word.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !(delta_valid && captured && delta_word == captured_word));
 
   // The schedule keeps every delta apart from an invalidation.
-  assert property (@(posedge clk) disable iff (!rst_n) !(template_invalidate && (delta_valid || captured)));
+  assert property (@(posedge clk) disable iff (!rst_n || test_enable) !(template_invalidate && (delta_valid || captured)));
 
 endmodule

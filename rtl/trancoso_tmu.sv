@@ -424,6 +424,7 @@ module trancoso_tmu (
   tmu_memory_access u_memory_access (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .cb_write_enable(cb_write_enable),
     .cb_write_slot(cb_write_slot),
     .cb_write_addr(cb_write_addr),
