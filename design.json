@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=smallest",
+      "+test=smallest +shift_first",
       "+test=gaps",
       "+test=phase16",
       "+test=phase32",

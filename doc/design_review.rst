@@ -354,3 +354,45 @@ or run that answers each.
      - the stage tables and ``views-check`` at both grades (on release 1.1's layout the 133 MHz stage
        table shows s02 at -0.036 ns; in release 1.2's release run s02 is at +0.356 ns at 133 MHz and
        +1.189 ns at 120 MHz)
+
+Release 1.3 bus resets
+----------------------
+
+Three faults were found at the bus ports and in the assertions of release 1.2. Each is listed with the
+test that fails on release 1.2's RTL and passes on release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - A write's readies are high and ``rst_n`` alone asserts 3.3 ns after the middle ``clk`` edge.
+       The readies fall at once, between ``cfg_clk`` edges. A master that sees the ports late counts
+       the write as accepted, the slave does not, and no response ever comes.
+     - serious
+     - Every ``s_cfg_*`` output comes from a register. The ready stays up to the next edge, and the
+       transfer taken there is answered with SLVERR.
+     - ``reset_core`` (reset under a ready, at five offsets, for a write and a read) and the
+       bus-output watch of every run
+   * - B-2
+     - ``cfg_rst_n`` asserts a fraction of a nanosecond before the handshake of a VAR_SEED write while
+       ``araddr`` holds 0x000. The async clear of ``write_ready`` reaches the request gate and the
+       address multiplexers at different times, so the toggle flips with part of the read address
+       loaded, and the ``clk`` side writes VAR_SEED's data to CONTROL.
+     - serious
+     - The address, data and direction load at the edge that raises the ready, one edge before the
+       handshake, and only the toggle loads at the handshake. ``cfg_rst_n`` can withdraw a start but
+       never make one.
+     - ``make gate-reset`` (the routed netlist with extracted delays, ``cfg_rst_n`` swept in 20 ps
+       steps across the handshake)
+   * - B-3
+     - Scan shift after CONTROL.enable was written 1: the RTL's assertions on the geometry fire at the
+       first shift edge.
+     - minor
+     - Every assertion is also disabled while ``scan_en`` is high.
+     - ``smallest`` with ``+shift_first``

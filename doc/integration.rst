@@ -230,7 +230,9 @@ together while both clocks run.
      - 8 ``clk`` cycles (4 ``cfg_clk`` cycles)
      - Resets the ``clk`` domain. Configuration returns to its reset values, the template becomes
        invalid (memory kept), counters and sequence number clear and the pipelines empty. The bus
-       accepts nothing meanwhile, and a transfer accepted but not answered gets SLVERR.
+       outputs still change only after ``cfg_clk`` edges. A ready that is high when the reset asserts
+       stays up to the next edge, the transfer taken there gets SLVERR, and no ready rises again
+       before the release. A transfer accepted earlier but not answered also gets SLVERR.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Resets the AXI4-Lite slave only. Configuration is kept, a transfer not yet answered gets no

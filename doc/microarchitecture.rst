@@ -269,6 +269,55 @@ Registers and bus (``tmu_axil_slave``, ``tmu_regs``, ``tmu_memory_access``)
 domain) and ``rst_n`` (synchronized into ``cfg_clk`` by a ``tmu_reset_sync`` of its own). It passes one
 request at a time to ``tmu_regs`` by the toggle handshake of the specification (Configuration bus).
 
+The slave raises a ready one ``cfg_clk`` cycle before the handshake and loads the request's address,
+data and direction at that edge, from the offer that the ready answers. At the handshake only the
+request toggle is loaded. The readies, ``bvalid``, ``rvalid``, the responses and ``rdata`` all come
+from registers, so ``rst_n``, which the bus master does not share, never moves a bus output between
+``cfg_clk`` edges.
+
+Three reset domains meet here: ``cfg_rst_n`` clears the slave's transfer state asynchronously,
+``rst_n`` clears the request half synchronously through the slave's own synchronizer, and ``rst_n``
+clears the registers on ``clk``, most of them asynchronously. We never let an asynchronous assertion
+reach a bus output or a register of another domain within the same cycle, except through one flop
+whose either value is a legal outcome. Where several registers took it around one clock edge, they
+could disagree, and a request could be half loaded. The table lists every place where the domains
+meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Destination
+     - Treatment
+   * - ``rst_n`` in the ``cfg_clk`` domain
+     - ``awready``, ``wready``, ``arready``
+     - registers only. A ready raised before the assertion stays up to the next edge, and the
+       transfer taken there is answered with SLVERR
+   * - ``rst_n`` in the ``cfg_clk`` domain
+     - readies, ``settled``, ``response_error``
+     - taken at an edge as their synchronous clear or set
+   * - ``rst_n`` in the ``cfg_clk`` domain
+     - request half
+     - its synchronous clear. The ``clk`` side is held in reset by the same port meanwhile
+   * - ``cfg_rst_n`` (``settled``, ``free``)
+     - request address, data and direction
+     - loaded at the edge that raises a ready. ``cfg_rst_n`` clears ``settled`` and ``free``, so it
+       can withdraw a start but never make one
+   * - ``cfg_rst_n`` (readies)
+     - request toggle
+     - one flop, loaded at the handshake. Either value leaves the request whole
+   * - ``cfg_rst_n`` (``busy``, ``answered``)
+     - read data register
+     - clock gate enable only. Every bit loads the same response word, so the bits never disagree
+   * - ``rst_n`` in the ``clk`` domain
+     - acknowledge toggle, response registers
+     - the memory read sequence and the acknowledge are cleared at a ``clk`` edge. The response word
+       of a transfer pending at ``rst_n`` is never presented, because that transfer gets SLVERR
+   * - ``rst_n`` in the ``clk`` domain
+     - memory pins of indirect accesses
+     - the access registers and MEM_ADDR are cleared at a ``clk`` edge, so a write that was performed
+       reaches the memory
+
 ``tmu_regs`` holds the registers, computes idle from ``cfg_enable``, ``framing_busy``,
 ``datapath_busy`` and ``score_busy``, counts ``cell_done`` and ``error_valid`` in CELL_COUNT, and makes
 the indirect memory accesses through ``tmu_memory_access``.

@@ -421,11 +421,14 @@ domain. At power-up both must be asserted together.
 ``rst_n`` resets the ``clk`` domain: configuration to its reset values, the template invalid (memory
 kept), the sequence number and counters to 0, and every pipeline empty. Beats that arrive while it is
 asserted are ignored, and since enable is 0 afterwards, so are those after it until software enables
-the engine. While ``rst_n`` is asserted the slave accepts nothing: its ready outputs are gated by the
-copy of ``rst_n`` in the ``cfg_clk`` domain, whose assertion is asynchronous. A transfer that has been
-accepted but not answered is answered with SLVERR (a read with data 0). It is not performed, or if it
-was, its effect on the registers is reset anyway. A MEM_DATA write that was performed stays in the
-memory, which does not matter because the template is invalid after the reset.
+the engine. Every ``s_cfg_*`` output comes from a register on ``cfg_clk``, so while ``cfg_rst_n`` is
+high the outputs change only just after ``cfg_clk`` edges, whatever ``rst_n`` does. A ready that is
+high when ``rst_n`` asserts stays high up to the next ``cfg_clk`` edge, and a transfer taken there is
+answered with SLVERR and not performed. From that edge until the release the slave raises no ready,
+so it accepts nothing while the logic behind it is in reset. A transfer that has been accepted earlier
+but not answered is answered with SLVERR too (a read with data 0). It is not performed, or if it was,
+its effect on the registers is reset anyway. A MEM_DATA write that was performed reaches the memory
+and stays there, which does not matter because the template is invalid after the reset.
 
 ``cfg_rst_n`` resets the slave alone. Configuration keeps its values. A transfer not yet answered
 gets no response, because the master is reset with the slave. A write that has been accepted before
@@ -461,24 +464,29 @@ The slave accepts a transfer at the earliest on the fifth ``cfg_clk`` edge after
 transfer offered earlier simply waits for its ready.
 
 Here is how a write handoff meets each reset. Let ``H`` be the ``cfg_clk`` edge at which the write
-handshake completes. The request toggle flips and the address and data are held at ``H``. The ``clk``
-side performs the write at the next ``clk`` edge (``H`` plus half a ``cfg_clk`` cycle) and flips the
-acknowledge there, and the slave sees equal toggles at ``H + 1`` and presents the response.
+handshake completes. The slave raises the readies at ``H - 1`` and loads the address, data and
+direction of the offer there. The request toggle flips at ``H``. The ``clk`` side performs the write
+at the next ``clk`` edge (``H`` plus half a ``cfg_clk`` cycle) and flips the acknowledge there, and the
+slave sees equal toggles at ``H + 1`` and presents the response.
 
-- ``rst_n`` before ``H``: the readies are low, the offer waits, and it is taken and performed once after
-  the reset.
+- ``rst_n`` before ``H - 1``: the readies stay low, the offer waits, and it is taken and performed once
+  after the reset.
+- ``rst_n`` between ``H - 1`` and ``H``: the readies stay high up to ``H``, the write is taken there but
+  not performed, and it is answered with SLVERR.
 - ``rst_n`` between ``H`` and the ``clk`` edge: the ``clk`` side is in reset and performs nothing, both
   halves are cleared, and the transfer is answered with SLVERR.
 - ``rst_n`` after the ``clk`` edge: the write was performed and is then reset, and the answer is SLVERR
   unless OKAY was already presented.
-- ``cfg_rst_n`` before ``H``: nothing is accepted.
+- ``cfg_rst_n`` before ``H``: nothing is accepted. At ``H`` itself it decides only the request toggle,
+  so the write is performed exactly once or not at all.
 - ``cfg_rst_n`` after ``H``: the request half is untouched, so the ``clk`` side performs the write
   exactly once, and no response is sent. After the release the slave waits until the toggles are
   equal before it accepts anything.
 
 A write can never be replayed, because only an accepted transfer flips the request toggle, and never
-half captured, because the held address and data are loaded as one group at one edge and read by the
-``clk`` side only while the toggles differ.
+half captured, because the address, data and direction are loaded as one group one edge before the
+toggle flips, only the ``rst_n`` clear touches them again before the response, while the ``clk`` side
+is held in reset, and the ``clk`` side reads them only while the toggles differ.
 
 Scan and modes
 --------------
@@ -489,7 +497,8 @@ open and the reset synchronizers are bypassed, so the reset ports reach the flop
 is a scan flop, on one of eight chains stitched by placement. A chain that passes from the ``cfg_clk``
 tree to the ``clk`` tree does so through a lockup latch, and no chain ends on the first stage of a
 synchronizer. Every register group with an enable is clocked through a ``tmu_clock_gate``, whose test
-enable is ``scan_en``.
+enable is ``scan_en``. In ``shift`` every register loads from its chain in each cycle, so nothing that the
+RTL's assertions guard holds there, and they are disabled while ``scan_en`` is high.
 
 Memories
 --------

@@ -27,6 +27,9 @@ edge ``c+1``, and an output "in cycle ``c``" is the value that the design holds 
 convention of the fixed schedule in the specification, where a beat accepted in cycle ``L`` gives its
 first result in cycle ``L+124``.
 
+With ``+shift_first`` the run starts with a scan shift (see Directed reset checks), and cycles count
+from the end of the shift.
+
 Case files
 ----------
 
@@ -104,6 +107,11 @@ Checks
        third after ``rst_n`` asserts, up to the fourth ``cfg_clk`` rising edge after the release. The two
        edges of grace after ``rst_n`` are the latency of the ``cfg_clk`` synchronizer through which the
        slave sees that reset.
+   * - bus outputs between edges
+     - While ``cfg_rst_n`` is high, no ``s_cfg_*`` output changes except in the time step of a rising
+       ``cfg_clk`` edge, whatever ``rst_n`` does. The watch starts at the first release of ``cfg_rst_n``
+       and pauses from the end of a scan shift to the next release, because a netlist's flops then hold
+       chain data.
    * - unknown outputs
      - ``m_pix_tvalid``, ``m_rec_tvalid``, ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid``
        are never X or Z after the first reset.
@@ -181,7 +189,7 @@ Directed reset checks
 ---------------------
 
 The ``reset_core`` and ``reset_cfg`` runs play their case first and then run four directed sequences
-that the bench writes itself. Pixel data, the geometry, UPDATE_SHIFT, THRESHOLD, VAR_SEED, the gaps
+that the bench writes itself, and ``reset_core`` a fifth. Pixel data, the geometry, UPDATE_SHIFT, THRESHOLD, VAR_SEED, the gaps
 between cells and transfers, and the reset cycle are drawn at random, so every gate-level run, which
 reseeds ``$urandom``, starts from another state.
 
@@ -224,6 +232,22 @@ and their random phases reach writes of both latencies.
        is pulsed for its minimum length, and THRESHOLD and CONTROL must read their reset values after
        ``rst_n`` and keep their values after ``cfg_rst_n``. A last write and read-back follow, and
        ``test_mode`` falls again.
+   * - reset under a ready (``reset_core`` only)
+     - Offer a THRESHOLD write or an ID read, find the ``cfg_clk`` edge that raises its ready, and assert
+       ``rst_n`` alone 0.3 ns, 2 ns, ``T + 0.3``, ``T + 3.3`` and ``2T - 0.5`` ns after that edge
+       (``T`` is the ``clk`` period, so ``T + 3.3`` is the end of ``rst_n``'s input budget after the
+       middle ``clk`` edge), for 8 ``clk`` cycles. The ready must still be high just before the next
+       edge, the transfer must be taken there and answered with SLVERR (a read with data 0), and no
+       ready may be seen after any edge up to the release. A read that follows, offered during the
+       reset or after it, must return 0x90 or the ID value with OKAY, no earlier than the fifth
+       ``cfg_clk`` edge after the release.
+
+The ``smallest`` run is given ``+shift_first``. Before its case the bench resets the block, writes
+CONTROL.enable = 1, stops both clocks low and raises ``test_mode`` and ``scan_en``. It then runs 3,000
+cycles of a 20 ns clock on both clock ports in phase with both resets high and ``scan_in`` at 0, stops
+the clocks, lowers ``scan_en`` and ``test_mode`` and asserts both resets, which the case's own reset
+continues. The RTL's assertions stay on throughout, and the case's cells are then checked as usual. On
+a netlist the shift flushes every chain with zeros.
 
 .. list-table:: Handoff sweep outcomes
    :header-rows: 1
@@ -277,9 +301,10 @@ design review.
      -
      - Fixed schedule, Pixel results and records
    * - ``smallest``
-     - at least 16 cells of 16 x 32 back to back, where the template that sets the phase of cell ``k+2``
-       must hold every write of update ``k``
-     - DR-2
+     - a scan shift with the assertions on (``+shift_first``), then at least 16 cells of 16 x 32 back
+       to back, where the template that sets the phase of cell ``k+2`` must hold every write of
+       update ``k``
+     - DR-2, B-3
      - Writes, Template state and seeding
    * - ``gaps``
      - random gaps between cells and mixed lengths, commits that wait for the next phase, enable set
@@ -319,8 +344,8 @@ design review.
      - Configuration bus, and the interface's Registers and Responses
    * - ``reset_core``
      - ``rst_n`` in mid-traffic from the case, then the directed sequences for ``rst_n`` and both resets,
-       and ``rst_n`` in test mode
-     - DR-5, DR-6, R2-2
+       ``rst_n`` in test mode, and ``rst_n`` under a ready
+     - DR-5, DR-6, R2-2, B-1
      - Resets, Scan and modes
    * - ``reset_cfg``
      - ``cfg_rst_n`` in mid-traffic from the case, then the directed sequences for ``cfg_rst_n`` and both
@@ -409,6 +434,9 @@ Limits of the bench
   scores, because the model does not see their random pixels.
 - The earliest acceptance after a release is taken as the fourth ``cfg_clk`` rising edge after it. A
   stricter reading, which counts four whole cycles from the release itself, would refuse that edge too.
+  Only the reset-under-a-ready sequence holds its reads to the fifth edge.
+- The bus-output watch compares times in a simulation without delays. It sees an output that moves
+  with ``rst_n`` in the RTL or a netlist without delays, but not a glitch that only cell delays make.
 - The mean banks are told apart by ``even`` and ``odd`` in their instance paths, which a netlist must
   keep.
 - In test mode the bench does not check how soon the slave accepts a transfer after a release, because
