@@ -242,6 +242,8 @@ together while both clocks run.
      - Everything above.
 
 After either reset ends, the slave accepts a transfer at the earliest on the fifth ``cfg_clk`` edge.
+A transfer waiting at the release is accepted on the fifth ``cfg_clk`` edge after it, or on the sixth
+when the release falls just before an edge.
 A transfer cut off by ``cfg_rst_n`` is never answered, so the chip must reset the bus master that
 drives ``s_cfg_*`` together with ``cfg_rst_n``. Trancoso-TMU specification (Resets) gives the details.
 

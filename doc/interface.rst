@@ -254,7 +254,8 @@ ignore writes. Every register below resets on ``rst_n`` only.
      - RO
      - [0] idle, [1] template valid
      - 0x1
-     - idle: enable is 0 and nothing is in flight
+     - idle: enable is 0 and nothing is in flight. idle is 1 from the cycle after the last record.
+       template valid rises at the end of the seed's cycle ``L+1``
    * - 0x008
      - GEOMETRY
      - RW
@@ -284,7 +285,7 @@ ignore writes. Every register below resets on ``rst_n`` only.
      - RO
      - [15:0] well-formed cells, [31:16] malformed cells
      - 0
-     - both wrap
+     - both wrap. Counted at the end of cycle ``L+1``, or of the cycle after the faulting beat
    * - 0x020
      - MEM_ADDR
      - RW
@@ -344,7 +345,7 @@ Responses
      - none, a read returns 0
    * - a transfer accepted and not answered when ``rst_n`` asserts
      - SLVERR
-     - none that outlasts the reset, a read returns 0
+     - none on the registers (a MEM_DATA write: see the specification, Resets), a read returns 0
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

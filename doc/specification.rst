@@ -132,7 +132,9 @@ three points is found as::
 
 ``f`` lies within -8 to 8 because ``|cp - cm| <= den``. The phase is ``phi = 16*s* + f``, in 1/16
 pixel, and lies within ``-16R`` to ``16R``. A phase ``phi`` means that cell pixel ``x`` matches the
-template at ``x + phi/16``.
+template at ``x + phi/16``. For smooth cells the phase lies within half a pixel of the cell's shift up
+to ``R - 1`` pixels. From a shift of about ``R - 0.8`` pixels on it can be ``-16R`` or ``16R``, because
+the correlations at the ends use clamped template indices.
 
 For example, with ``C(-1..1) = 100, 400, 300`` at ``s* = 0``, ``den = 400`` and
 ``f = floor((3200 + 400) / 800) = 4``, so the phase is a quarter pixel toward positive shifts.
@@ -405,12 +407,14 @@ The AXI4-Lite slave runs on ``cfg_clk`` and the registers on ``clk``. ``cfg_clk`
 outside the block with rising edges aligned, so the two are timed as related clocks and no path between
 them needs a synchronizer. A write crosses by a toggle handshake: the slave holds the address and data,
 flips a request toggle, and the ``clk`` side performs the write and flips an acknowledge toggle, after
-which the slave sends the response. Reads cross the same way.
+which the slave sends the response. Reads cross the same way. A register read returns the values
+held in the ``clk`` cycle that begins at its handshake edge.
 
 The slave takes one transfer at a time and accepts a write when both ``awvalid`` and ``wvalid`` are
-high, raising ``awready`` and ``wready`` together for one cycle. When a write and a read are both
-waiting while the slave is free, the write is taken first. Every response comes within 8 ``cfg_clk``
-cycles of the handshake.
+high, raising ``awready`` and ``wready`` together for one cycle. At a ``cfg_clk`` edge at which it is
+free, the slave raises the readies of the write if ``awvalid`` and ``wvalid`` are both high, otherwise
+of a waiting read, and takes that transfer at the next edge. A transfer offered after that edge waits
+for the next. Every response comes within 8 ``cfg_clk`` cycles of the handshake.
 
 Resets
 ------
@@ -427,8 +431,10 @@ high when ``rst_n`` asserts stays high up to the next ``cfg_clk`` edge, and a tr
 answered with SLVERR and not performed. From that edge until the release the slave raises no ready,
 so it accepts nothing while the logic behind it is in reset. A transfer that has been accepted earlier
 but not answered is answered with SLVERR too (a read with data 0). It is not performed, or if it was,
-its effect on the registers is reset anyway. A MEM_DATA write that was performed reaches the memory
-and stays there, which does not matter because the template is invalid after the reset.
+its effect on the registers is reset anyway. A MEM_DATA write that the ``clk`` side has performed
+reaches the memory at the next ``clk`` edge even if ``rst_n`` asserts in between, because the memory
+access registers are cleared only at a ``clk`` edge. A write that was not performed never reaches it.
+Either does no harm, because the template is invalid after the reset.
 
 ``cfg_rst_n`` resets the slave alone. Configuration keeps its values. A transfer not yet answered
 gets no response, because the master is reset with the slave. A write that has been accepted before
@@ -461,7 +467,8 @@ the ``clk`` side is held in reset. The acknowledge toggles are cleared by ``rst_
 
 The slave accepts a transfer at the earliest on the fifth ``cfg_clk`` edge after ``rst_n`` or
 ``cfg_rst_n`` rises, which leaves at least four whole cycles whatever the phase of the release. A
-transfer offered earlier simply waits for its ready.
+transfer waiting at the release is accepted on the fifth ``cfg_clk`` edge after it, or on the sixth
+when the release falls just before an edge.
 
 Here is how a write handoff meets each reset. Let ``H`` be the ``cfg_clk`` edge at which the write
 handshake completes. The slave raises the readies at ``H - 1`` and loads the address, data and
