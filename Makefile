@@ -14,6 +14,7 @@ include scripts/pins.mk
 include scripts/power_estimate.mk
 include scripts/power_report.mk
 include scripts/constraints.mk
+include scripts/gate_reset.mk
 
 .PHONY: all test model-test cases bench mutants early ci signoff signoff-own spoiled power-sources
 
@@ -50,7 +51,7 @@ test: ci
 graded = $(foreach grade,$(GRADES),$(1)@$(grade))
 
 SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency $(call graded,reports) detours views views-check \
-  lef-pins-check $(call graded,power-report) sdc-check reset-bounds spoiled
+  lef-pins-check $(call graded,power-report) sdc-check reset-bounds gate-reset spoiled
 
 # every target in turn, failing at the end if any failed
 run_each = status=0; \
