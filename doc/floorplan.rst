@@ -480,6 +480,13 @@ because a slow input carries through a small driver: an ``sg13g2_inv_1`` fed at 
 SRAM write enable 60 um away at 0.68 ns, while every net on the way met the cells' own 2.51 ns.
 The run record SRAM input pin slew gives the cases.
 
+After the rounds, the ECO extracts the routed wires once more and lists every net whose resistor
+network leaves some of its pins apart (``flow/split_nets.py``). Detailed routing reported no such
+open, but with the repaired bus RTL one net of ``u_template_projection`` came out split, and sign-off's
+parasitics check found it. The listed nets lose their wires and are routed again with every other
+wire kept (``flow/eco_opens.tcl``, ``ECO_OPENS=1``), and the stage fails if an extraction after it
+still finds one.
+
 Release 1.1 adds three steps and one setting. Setup is repaired to 0.7 ns of margin at every stage
 (``SETUP_SLACK_MARGIN``, ``ECO_SETUP_MARGIN``). The ECO sizes up the driver of each SRAM input pin
 whose extracted slew at slow is over 0.45 ns (``ECO_MACRO_PIN_SLEW``): the repair judges slew at a

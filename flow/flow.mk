@@ -94,11 +94,16 @@ ORFS_ECO = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 
 ECO_ROUNDS ?= 2
 
+# After the rounds, nets whose extracted wires leave pins apart are routed again (ECO_OPENS=1).
+ECO_OPENS ?= 1
+ECO_NEXT_ROUND = $(shell echo $$(($(ECO_ROUNDS) + 1)))
+
 eco: finish
 	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
 
 # Each round extracts the routed wires in a session of its own and then repairs against them.
-$(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_parasitics.tcl flow/clock_tree_tools.tcl
+$(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_parasitics.tcl flow/clock_tree_tools.tcl \
+  $(if $(filter 1,$(ECO_OPENS)),flow/eco_opens.tcl flow/split_nets.py)
 	rm -rf $(FINAL_RESULTS)
 	mkdir -p $(FINAL_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FINAL_RESULTS)/
@@ -109,7 +114,22 @@ $(FINAL_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_
 	  ECO_ROUND=$$round $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$round || exit 1; \
 	  test -f $(FINAL_RESULTS)/5_4_eco$$round.odb || exit 1; \
 	done
-	cp $(FINAL_RESULTS)/5_4_eco$(ECO_ROUNDS).odb $(FINAL_RESULTS)/6_1_fill.odb
+	last=5_4_eco$(ECO_ROUNDS); \
+	if [ "$(ECO_OPENS)" = 1 ]; then \
+	  ECO_ROUND=$(ECO_NEXT_ROUND) ECO_PARASITICS_INPUT=$$last ECO_PARASITICS_OUTPUT=5_4_eco_opens_before \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_opens_before || exit 1; \
+	  python3 flow/split_nets.py $(FINAL_RESULTS)/5_4_eco_opens_before_slow.spef > $(FINAL_RESULTS)/5_4_eco_opens.txt || exit 1; \
+	  ECO_OPENS_INPUT=$$last ECO_OPENS_LIST=$(FINAL_RESULTS)/5_4_eco_opens.txt \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=5_4_eco_opens || exit 1; \
+	  ECO_ROUND=$(ECO_NEXT_ROUND) ECO_PARASITICS_INPUT=5_4_eco_opens ECO_PARASITICS_OUTPUT=5_4_eco_opens_after \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_opens_after || exit 1; \
+	  python3 flow/split_nets.py $(FINAL_RESULTS)/5_4_eco_opens_after_slow.spef > $(FINAL_RESULTS)/5_4_eco_opens_left.txt || exit 1; \
+	  if [ -s $(FINAL_RESULTS)/5_4_eco_opens_left.txt ]; then \
+	    echo "ECO opens: nets still split after the reroute:"; cat $(FINAL_RESULTS)/5_4_eco_opens_left.txt; exit 1; \
+	  fi; \
+	  last=5_4_eco_opens; \
+	fi; \
+	cp $(FINAL_RESULTS)/$$last.odb $(FINAL_RESULTS)/6_1_fill.odb
 	cp $(FINAL_RESULTS)/5_route.sdc $(FINAL_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	test -f $@
