@@ -19,7 +19,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 # ORFS tracks files but not settings, so any change to the settings, hooks or constraints starts the
 # variant again from synthesis.
 FLOW_SETTINGS = flow/config.mk constraints/flow.sdc constraints/flow_133.sdc \
-  $(filter-out flow/synth_report.tcl flow/outline.tcl flow/power_sources.tcl flow/eco.tcl flow/eco_parasitics.tcl,$(wildcard flow/*.tcl))
+  $(filter-out flow/synth_report.tcl flow/outline.tcl flow/power_sources.tcl flow/eco.tcl flow/eco_parasitics.tcl flow/eco_opens.tcl,$(wildcard flow/*.tcl))
 FLOW_STAMP = $(FLOW_RESULTS)/settings.stamp
 
 # The release's settings are make variables, so the stamp also follows a record of the release that
