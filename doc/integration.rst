@@ -322,7 +322,7 @@ library and the ``_min`` model as its min library, for example:
    read_liberty -min trancoso_tmu_func_slow_min.lib
 
 The main model keeps the longest path from the clock to each output. Where an output has paths of
-different length (the bus ready and read data outputs), hold with it would be optimistic, so the
+different length (the bus valid and read data outputs), hold with it would be optimistic, so the
 ``_min`` model takes each clock-to-output table down by the difference. The models carry no
 on-chip-variation derate and count no driving cell on the clock ports, since the chip applies its
 own. In the fast models the SRAMs are timed at -55 C, because the kit has no SRAM Liberty at -40 C.

@@ -368,6 +368,28 @@ feeding reads. In the
 closure pass, sign-off's gate-level check passed every run on the synthesized and the routed netlist
 (24 of 24), and ``make netlist-latency`` passed on the routed netlist (run record Closure pass).
 
+Bus handshake with cell delays
+------------------------------
+
+A reset at the handshake edge decides in the cell delays which request flops see it, so a
+simulation without delays cannot show a half-loaded request. ``make gate-reset``
+(``tb/tmu_gate_reset_tb.sv``, ``scripts/gate_reset/``) simulates the final netlist in Icarus with
+SDF written from the extracted parasitics, at slow and at fast. A master offers a write of VAR_SEED
+or THRESHOLD while ``araddr`` holds 0x000, or a read alone, and ``cfg_rst_n`` falls at an offset
+from the handshake edge at the clock ports: every 500 ps from -7.5 to +5 ns, then every 20 ps from
+1 ns before the first change of outcome to 0.2 ns after the last. After each point the master reads
+back every writable register. A point fails when a register other than the target changes, or when
+the ``clk`` side performs any request but the offered one, which the bench sees at the acknowledge
+flop and the request flops of the netlist. The target fails when it cannot run, or when the coarse
+sweep never changes outcome.
+
+Only about 1,600 cells around the bus carry delays (the slave, the register block, both reset
+synchronizers, the logic that feeds them and their clock trees), because Icarus annotates the whole
+block too slowly. Icarus does not run the kit's timing checks, so a flop whose input changes at its
+edge takes the value present there, and metastability is not modelled. On release 1.2's layout the
+sweep found the ``clk`` side performing a read of CONTROL in place of the write at 77 of 187 points
+at slow (run record Release 1.3 development runs).
+
 Netlist checks of our own
 -------------------------
 

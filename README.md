@@ -9,6 +9,13 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 
 ![Routed design of release 1.2, cells coloured by unit](runs/layout.png)
 
+**Release 1.3, the repair of the bus resets, is built by this checkout and signed off in its
+development run; its release run is still to come.** Every `s_cfg_*` output now comes from a register,
+the bus request is loaded one edge before its handshake, and the RTL's assertions are off in scan
+shift (Release 1.3, below). The sign-off of the development build of 33f0ae1 is given in the
+Release 1.3 section and in run record Release 1.3 development runs. Release 1.2 (commit 15c4185)
+stays the released design until one `make signoff` from a clean checkout signs release 1.3 off.
+
 **Release 1.2 is signed off at two speed grades**, the specification's 120 MHz and 133 MHz (`clk`
 7.5 ns, `cfg_clk` 15 ns), on one layout. `make signoff`, run once without a break from a clean
 checkout of 15c4185 (run record Release 1.2 in `runs/`), ended with SIGNOFF PASS for both sign-off
@@ -138,6 +145,51 @@ Read offline on the final layout, the paths out of those registers have at least
 next worst endpoints +0.603 ns (variance read) and +0.630 ns, so the move would lift the 133 MHz
 slack to about +0.6 ns at most (an estimate, not a run; run record Release 1.2).
 
+## Release 1.3: bus resets
+
+Release 1.3 mends three faults of release 1.2 at the configuration bus and in the RTL's assertions
+(Trancoso-TMU design review, Release 1.3 bus resets):
+
+- `rst_n` alone moved `awready`, `wready` and `arready` between `cfg_clk` edges, because they were
+  gated by the slave's asynchronously asserted copy of it, so a master that sees the ports late
+  could count a transfer that the slave never took and wait for ever. Every `s_cfg_*` output now
+  comes from a register. A ready that is high when `rst_n` asserts stays up to the next edge, the
+  transfer taken there gets SLVERR, and no ready rises again before the release.
+- `cfg_rst_n` at a handshake edge could load part of a request and still flip the request toggle,
+  so the `clk` side performed a read or a write to another register. The address, data and
+  direction now load at the edge that raises the ready, and only the toggle at the handshake.
+  In `tmu_regs` the registers that drive the memories' pins, the acknowledge and the response are
+  cleared by `rst_n` at a `clk` edge.
+- The 22 assertions fired in scan shift. They are now also disabled while `scan_en` is high.
+
+The bench gained a watch of the bus outputs in every run, `rst_n` under a ready at five offsets in
+`reset_core`, and a scan shift with the assertions on before the `smallest` case (`+shift_first`).
+`make gate-reset` sweeps `cfg_rst_n` in 20 ps steps across the handshake on the routed netlist with
+extracted delays at slow and fast. On release 1.2's RTL the bench failed in `reset_core` and
+`smallest`, and `make gate-reset` found the `clk` side performing a read of CONTROL in place of the
+offered write, at 77 of 187 points at slow. Every run passes on release 1.3's RTL and layout
+(run record Release 1.3 development runs). The flow is release 1.2's, with one ECO step added
+after the two rounds (`ECO_OPENS=1`, the default): nets whose extracted wires leave pins apart are
+routed again. On release 1.3's layout detailed routing had left one such net, which sign-off's
+parasitics check found.
+
+| Figure | Release 1.2 | Release 1.3 development run, 120 MHz | 133 MHz |
+|---|---|---|---|
+| setup slow / typical / fast (`func`) | +1.189 / +2.873 / +3.465 ns; +0.356 / +2.040 / +2.632 ns at 133 MHz | +1.421 / +2.819 / +3.573 ns | +0.588 / +1.986 / +2.740 ns |
+| hold slow / typical / fast (`func`) | +0.222 / +0.127 / +0.080 ns | +0.233 / +0.141 / +0.071 ns | the same |
+| `shift` setup / hold, slow to fast | +6.467 to +8.409 / +0.080 to +0.222 ns | +5.853 to +8.163 / +0.071 to +0.233 ns | the same |
+| power at the workload, typical; clock network | 106.2 mW, 25.5 mW; 118.0 mW, 28.4 mW at 133 MHz | 105.8 mW, 25.0 mW | 117.5 mW, 27.8 mW |
+| `clk` insertion at slow, mean (5% to 95% spread) | 2.398 ns (234 ps) | 2.408 ns (273 ps) | the same |
+| worst stage (stage table) | s02 +1.189 ns; +0.356 ns at 133 MHz | s02 +1.421 ns, 0 of 17 negative | s02 +0.588 ns, 0 of 17 negative |
+| scan | 8 chains of 1,637 to 1,644 flops | 8 chains of 1,640 or 1,641 flops, shift passes | the same |
+| hand-off views, LEF pins | 30 of 30 items, 88 of 88 slacks within 0.8 ps; LEF as 1.0 | 30 of 30 items, 88 of 88 slacks within 0.7 ps; LEF as 1.0 | the same |
+
+Open in release 1.3: the release run from a clean checkout. `make gate-reset` annotates delays on
+about 1,600 cells around the bus (the slave, the registers, both reset synchronizers and their
+clock trees), with every other cell at zero delay, and Icarus does not model metastability. The
+bench's own acceptance check still allows the fourth `cfg_clk` edge after a release (the reset under
+a ready holds its reads to the fifth). The open items of release 1.2 remain.
+
 ## Targets and results
 
 Release 1.2's figures are from its release run (run record Release 1.2 in `runs/`): the layout that
@@ -191,7 +243,9 @@ change needs a reason from a report, a review or a failing test. One change has 
 the indirect memory read got a register stage (commit db82d7d), because the selection among the
 macros' capture registers and the response register crossed the die twice in one cycle and missed
 setup by 1.26 ns at the slow corner (ECO of the first full pass). The bench, coverage and mutants
-were run again on it and pass.
+were run again on it and pass. Release 1.3 changes the AXI4-Lite slave, the register block and
+the assertions for the bus resets (Release 1.3, above), answering three faults that the bench and
+`make gate-reset` show on release 1.2's RTL.
 The outline that 56% utilization and aspect 3:2 give from it: core 2,370.24 x 1,580.04 um, die
 2,390.40 x 1,602.72 um, die area 3.831 mm2 (`make outline`, first full pass).
 
@@ -260,7 +314,8 @@ the same at both grades. `design_133.json` is written by `constraints/write_sdc.
 The project's own checks follow (`make signoff-own`): the floorplan check, `scan-shift`,
 `xstate-sim`, `netlist-latency`, `reports` at both grades, `detours`, the hand-off views with
 `views-check`, the LEF pin check against release 1.0, the power breakdown at both grades,
-`sdc-check`, `reset-bounds`, and last `make spoiled`, which runs each own check on a spoiled input
+`sdc-check`, `reset-bounds`, `gate-reset` (the gate-level sweep of `cfg_rst_n` across the bus
+handshake), and last `make spoiled`, which runs each own check on a spoiled input
 where it must fail, those that take the grade at both. `reset-bounds` holds the release bound of
 each reset port (`set_max_delay` from `rst_n` and `cfg_rst_n`) to the shortest period of the clocks
 whose registers the port reaches, in the functional SDC of each grade, so `rst_n` is held to the
