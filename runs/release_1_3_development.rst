@@ -63,3 +63,62 @@ gate's clock edge, the short pulse reaches only some request flops.
 On the repaired RTL's routed layout (before the ECO) the same sweeps found no other outcome: 112
 points for each case and corner, each either not performed or performed as offered
 (``release_1_3_development/gate_reset_repaired_routed.txt``).
+
+The development run
+-------------------
+
+The repaired RTL was routed with the flow of release 1.2 from the checkout of b39bdb2 (``make eco``,
+flow 86 minutes and ECO 68 minutes on 8 cores, beside release 1.2's flow on 6). Sign-off's
+parasitics check then found one net, ``u_template_projection/net33048``, whose extracted wires left
+one of its nine pins apart, at all three corners. Detailed routing had reported no violation, and
+the net was already split in the routed database before the ECO. The ECO therefore gained a last
+step (``ECO_OPENS=1``): it extracts the routed wires, lists every net whose resistor network leaves
+pins apart (``flow/split_nets.py``), routes those nets again with every other wire kept
+(``flow/eco_opens.tcl``), extracts once more and fails if one is still split. On this layout it
+listed the one net, routed it again in 9 minutes and left none. The step was run by hand with the
+commands of the ECO recipe of d77813b on the ECO's second round, followed by the final views, so
+the two ECO rounds were not repeated.
+
+On that layout (33f0ae1), both ``signoff run --record`` configurations ran side by side on 6 cores
+each, and the own checks of ``make signoff`` (``make signoff-own``) beside them on 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (release run)
+     - Development run, 120 MHz
+     - 133 MHz
+   * - setup slow / typical / fast (``func``)
+     - +1.189 / +2.873 / +3.465; +0.356 / +2.040 / +2.632 at 133 MHz
+     - +1.421 / +2.819 / +3.573
+     - +0.588 / +1.986 / +2.740
+   * - hold slow / typical / fast
+     - +0.222 / +0.127 / +0.080
+     - +0.233 / +0.141 / +0.071
+     - the same
+   * - ``shift`` setup, slow to fast
+     - +6.467 to +8.409
+     - +5.853 to +8.163
+     - the same
+   * - power at the workload, clock network (``make power-report``)
+     - 106.2, 25.5 mW; 118.0, 28.4 mW at 133 MHz
+     - 105.8, 25.0 mW
+     - 117.5, 27.8 mW
+   * - ``clk`` insertion at slow, mean (5% to 95% spread)
+     - 2.398 ns (234 ps)
+     - 2.408 ns (273 ps)
+     - the same
+   * - worst stage
+     - s02 +1.189; +0.356 at 133 MHz
+     - s02 +1.421, 0 of 17 negative
+     - s02 +0.588, 0 of 17 negative
+
+Every own check passed: the floorplan check (13 of 13), ``scan-shift`` (8 chains of 1,640 or 1,641
+flops), ``xstate-sim``, ``netlist-latency``, the reports at both grades, ``detours`` (0),
+``views`` and ``views-check`` (30 of 30 items, 88 of 88 slacks within 0.7 ps), ``lef-pins-check``
+(273 pins with 460 shapes as in release 1.0), the power breakdown at both grades, ``sdc-check``,
+``reset-bounds`` and ``gate-reset``, which found no other outcome at 672 points
+(``release_1_3_development/gate_reset_final.txt``). ``make spoiled`` then saw every own check fail
+on its spoiled input. ``.ci/run`` from a fresh clone of 953f1e0 with an empty HOME passed in
+21 min 1 s, beside the sign-off runs.
