@@ -68,7 +68,7 @@ The development run
 -------------------
 
 The repaired RTL was routed with the flow of release 1.2 from the checkout of b39bdb2 (``make eco``,
-flow 86 minutes and ECO 68 minutes on 8 cores, beside release 1.2's flow on 6). Sign-off's
+flow about 87 minutes and ECO about 70 minutes on 8 cores, beside release 1.2's flow on 6). Sign-off's
 parasitics check then found one net, ``u_template_projection/net33048``, whose extracted wires left
 one of its nine pins apart, at all three corners. Detailed routing had reported no violation, and
 the net was already split in the routed database before the ECO. The ECO therefore gained a last
