@@ -248,6 +248,16 @@ reference. Area is standard-cell area in mm2 (macros add 0.697 mm2).
      - 0 (sign-off deck with extra rules, both grades); SIGNOFF PASS at both grades
      - 96,682 placed
      - 1.633
+   * - release 1.3 development run, repaired bus RTL, ECO step for split nets, 133 MHz (120 MHz: +1.421; 105.8 mW at 120 MHz, 117.5 mW at 133 MHz)
+     - 33f0ae1
+     - GDS, whole sign-off runs at both grades, own checks and views
+     - +0.588 (sign-off, max RC)
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0 (sign-off deck with extra rules, both grades); SIGNOFF PASS at both grades
+     - 96,480 placed
+     - 1.631
 
 Records, in the order of the runs: Trial synthesis and PHASE_RANGE (cell count and PHASE_RANGE),
 Floorplan and placement (floorplan, placed timing and the supply-connection fault), Clock tree and
@@ -268,7 +278,10 @@ release 1.1 rebuilt from it, with report excerpts in ``release_1_2_development/`
 trial's picture in ``release_1_2_development.png``), and Release 1.2 (the clean-checkout run that
 signs release 1.2 off at both grades, with report excerpts in ``release_1_2/``) and Power breakdown
 of release 1.2 at each grade (``power_release_1_2.rst`` and ``power_release_1_2_133.rst``, generated
-by ``scripts/power_breakdown.py``, the generator of ``make power-report``).
+by ``scripts/power_breakdown.py``, the generator of ``make power-report``), and Release 1.3
+development runs (the new tests on release 1.2's RTL and layout, and the repaired RTL routed and
+signed off once, with excerpts in ``release_1_3_development/`` and its picture in
+``release_1_3_development.png``).
 The picture ``layout.png`` shows the routed design of release 1.2, with a legend of the units'
 colours under the layout, and ``layout_release_1_1.png`` that of release 1.1. ``layout_release_1_0.png`` shows that of release 1.0, cells coloured by
 unit: framing orange, phase engine red, template projections purple, compare and update lanes blue,
@@ -278,4 +291,5 @@ pass control teal, score yellow, bus pink, macros grey.
 ``flow/layout_picture.py``.
 
 RTL freeze: the RTL was frozen at the content of commit f92329c with the first full pass; the read
-stage of the indirect memory read (db82d7d) is the one change since.
+stage of the indirect memory read (db82d7d) and the repair of the bus resets (b39bdb2) are the
+changes since.

@@ -80,7 +80,13 @@ commands of the ECO recipe of d77813b on the ECO's second round, followed by the
 the two ECO rounds were not repeated.
 
 On that layout (33f0ae1), both ``signoff run --record`` configurations ran side by side on 6 cores
-each, and the own checks of ``make signoff`` (``make signoff-own``) beside them on 2.
+each, and the own checks of ``make signoff`` (``make signoff-own``) beside them on 2. Both ended
+with SIGNOFF PASS, 29 checks passed in each, DRC with the kit's extra rules (10,788 and 10,123 s)
+and LVS (13 of 13) among them, and frozen, rebuilt, levels, faults and record had nothing to judge
+(``--record`` wrote the figures to ``signoff.csv``)::
+
+   SIGNOFF PASS trancoso_tmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trancoso_tmu_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +119,14 @@ each, and the own checks of ``make signoff`` (``make signoff-own``) beside them 
      - s02 +1.189; +0.356 at 133 MHz
      - s02 +1.421, 0 of 17 negative
      - s02 +0.588, 0 of 17 negative
+   * - static IR drop, VDD
+     - 0.098%; 0.108% at 133 MHz
+     - 0.102%
+     - 0.114%
+   * - placed cells, standard-cell area, wire
+     - 96,682, 1.633 mm2, 4.355 m
+     - 96,480, 1.631 mm2, 4.357 m
+     - the same
 
 Every own check passed: the floorplan check (13 of 13), ``scan-shift`` (8 chains of 1,640 or 1,641
 flops), ``xstate-sim``, ``netlist-latency``, the reports at both grades, ``detours`` (0),
@@ -122,3 +136,6 @@ flops), ``xstate-sim``, ``netlist-latency``, the reports at both grades, ``detou
 (``release_1_3_development/gate_reset_final.txt``). ``make spoiled`` then saw every own check fail
 on its spoiled input. ``.ci/run`` from a fresh clone of 953f1e0 with an empty HOME passed in
 21 min 1 s, beside the sign-off runs.
+
+Left for the release run: one ``make signoff`` from a clean checkout, which builds the ECO step
+through the recipe rather than by hand.

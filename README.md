@@ -12,8 +12,10 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 **Release 1.3, the repair of the bus resets, is built by this checkout and signed off in its
 development run; its release run is still to come.** Every `s_cfg_*` output now comes from a register,
 the bus request is loaded one edge before its handshake, and the RTL's assertions are off in scan
-shift (Release 1.3, below). The sign-off of the development build of 33f0ae1 is given in the
-Release 1.3 section and in run record Release 1.3 development runs. Release 1.2 (commit 15c4185)
+shift (Release 1.3, below). On the layout that the development checkout of 33f0ae1 built, both
+`signoff run --record` configurations ended with SIGNOFF PASS (29 checks each, DRC with the kit's
+extra rules and LVS among them) and every own check of `make signoff` passed, each failing on its
+spoiled input (run record Release 1.3 development runs). Release 1.2 (commit 15c4185)
 stays the released design until one `make signoff` from a clean checkout signs release 1.3 off.
 
 **Release 1.2 is signed off at two speed grades**, the specification's 120 MHz and 133 MHz (`clk`
@@ -183,6 +185,9 @@ parasitics check found.
 | worst stage (stage table) | s02 +1.189 ns; +0.356 ns at 133 MHz | s02 +1.421 ns, 0 of 17 negative | s02 +0.588 ns, 0 of 17 negative |
 | scan | 8 chains of 1,637 to 1,644 flops | 8 chains of 1,640 or 1,641 flops, shift passes | the same |
 | hand-off views, LEF pins | 30 of 30 items, 88 of 88 slacks within 0.8 ps; LEF as 1.0 | 30 of 30 items, 88 of 88 slacks within 0.7 ps; LEF as 1.0 | the same |
+| static IR drop, VDD | 0.098%; 0.108% at 133 MHz | 0.102% | 0.114% |
+| placed cells, standard-cell area, wire | 96,682, 1.633 mm2, 4.355 m | 96,480, 1.631 mm2, 4.357 m | the same |
+| sign-off | SIGNOFF PASS at both grades, 29 checks each | SIGNOFF PASS, 29 checks (DRC 10,788 s) | SIGNOFF PASS, 29 checks (DRC 10,123 s) |
 
 Open in release 1.3: the release run from a clean checkout. `make gate-reset` annotates delays on
 about 1,600 cells around the bus (the slave, the registers, both reset synchronizers and their
