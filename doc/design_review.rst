@@ -382,8 +382,10 @@ test that fails on release 1.2's RTL and passes on release 1.3's.
    * - B-2
      - ``cfg_rst_n`` asserts a fraction of a nanosecond before the handshake of a VAR_SEED write while
        ``araddr`` holds 0x000. The async clear of ``write_ready`` reaches the request gate and the
-       address multiplexers at different times, so the toggle flips with part of the read address
-       loaded, and the ``clk`` side writes VAR_SEED's data to CONTROL.
+       address and direction multiplexers at different times, so the toggle can flip with part of
+       the request loaded, and the ``clk`` side performs a read, or a write to a mixture of the two
+       addresses such as VAR_SEED's data to CONTROL. On release 1.2's layout before its ECO the
+       direction took the read side first, and the ``clk`` side read CONTROL in place of the write.
      - serious
      - The address, data and direction load at the edge that raises the ready, one edge before the
        handshake, and only the toggle loads at the handshake. ``cfg_rst_n`` can withdraw a start but

@@ -70,17 +70,18 @@ VSS (32 x 8). ``make power-sources`` writes them as the sources of the sign-off 
 power table. Straps further apart, or stripes left uncrossed, add drop inside the block, and the block
 must then be analysed again with the chip's straps as sources.
 
-With these sources the block's static drop in release 1.2's release run was 0.098% on VDD and
-0.090% on VSS at 106.2 mW at 120 MHz, and 0.108% and 0.099% at 118.0 mW at 133 MHz (typical corner,
-the testbench's workload run at the grade's clock; release 1.1: 0.103% and 0.090% at 103.9 mW,
-release 1.0: 0.146% and 0.124% at 133.4 mW). The specification's 2% per rail covers the chip's grid
-and the block's together, because the drops add, so the chip's grid may drop no more than 2% less the
-block's figure up to the feed points (1.89% on VDD and 1.90% on VSS with release 1.2's figures at
-133 MHz).
+With these sources the block's static drop in release 1.3's release run was 0.102% on VDD and
+0.092% on VSS at 105.8 mW at 120 MHz, and 0.114% and 0.102% at 117.5 mW at 133 MHz (typical corner,
+the testbench's workload run at the grade's clock; release 1.2: 0.098% and 0.090% at 106.2 mW and
+0.108% and 0.099% at 118.0 mW, release 1.1: 0.103% and 0.090% at 103.9 mW, release 1.0: 0.146% and
+0.124% at 133.4 mW). The specification's 2% per rail covers the chip's grid and the block's
+together, because the drops add, so the chip's grid may drop no more than 2% less the block's figure
+up to the feed points (1.88% on VDD and 1.89% on VSS with release 1.3's figures at 133 MHz).
 
-Release 1.2 draws 106.2 mW at the workload at 120 MHz and 118.0 mW at 133 MHz, and its clock
-network (buffers, inverters and clock gates) 25.5 and 28.4 mW of it (run record Release 1.2). The
-average current per copy at 1.2 V is then about 89 mA at 120 MHz and 98 mA at 133 MHz. Release 1.1
+Release 1.3 draws 105.8 mW at the workload at 120 MHz and 117.5 mW at 133 MHz, and its clock
+network (buffers, inverters and clock gates) 25.0 and 27.8 mW of it (run record Release 1.3). The
+average current per copy at 1.2 V is then about 88 mA at 120 MHz and 98 mA at 133 MHz. Release 1.2
+drew 106.2 and 118.0 mW, with 25.5 and 28.4 mW in the clock network (run record Release 1.2). Release 1.1
 drew 103.9 mW, 29.6 mW less than release 1.0, and its clock network 23.1 mW, against 52.3 mW (run
 records Power breakdown of release 1.0 and of release 1.1), about 87 mA against 111 mA. The
 saving came from the clock network: in release 1.1 each clock gate drives a small tree
@@ -138,6 +139,8 @@ same period, so the warning does not appear there.
    ===========  =======  ==========  ============  ==========  ============
    Clock        Release  Slow, mean  Slow, spread  Fast, mean  Fast, spread
    ===========  =======  ==========  ============  ==========  ============
+   ``clk``      1.3      2.408       0.273         0.985       0.104
+   ``cfg_clk``  1.3      2.418       0.133         1.009       0.057
    ``clk``      1.2      2.398       0.234         0.982       0.085
    ``cfg_clk``  1.2      2.436       0.081         1.017       0.030
    ``clk``      1.1      2.412       0.410         0.986       0.149
@@ -147,7 +150,7 @@ same period, so the warning does not appear there.
    ===========  =======  ==========  ============  ==========  ============
 
 The figures come from the clock-tree report of each release run (``make clock-tree`` on its final
-layout with sign-off's extracted parasitics, run records Release 1.0, Release 1.1 and Release 1.2), which gives
+layout with sign-off's extracted parasitics, run records Release 1.0 to Release 1.3), which gives
 the late arrival of the rising edge at the register clock pins for each mode and corner, with the 5%
 derate. The spread is the 95th less the 5th percentile. The timing models carry each clock pin's
 insertion delay, without derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
@@ -155,7 +158,10 @@ chip should clock the registers that talk to the block (the deserializer and for
 about the block's mean insertion delay, because the port budgets count from that mean. Release
 1.1's mean is 37 ps (slow) and 54 ps (fast) earlier than release 1.0's, so a chip tree balanced to
 release 1.0's views should be balanced again to release 1.1's. Release 1.2's mean is 14 ps (slow)
-and 4 ps (fast) earlier than release 1.1's, and its spread is about half.
+and 4 ps (fast) earlier than release 1.1's, and its spread is about half. Release 1.3's ``clk``
+mean is 10 ps (slow) and 3 ps (fast) later than release 1.2's, and its ``cfg_clk`` mean 18 ps and
+8 ps earlier, so the two ports' means now lie 10 ps (slow) and 24 ps (fast) apart, within the
+0.15 ns that the chip may add between the ports.
 
 In release 1.2 a gate copy drives at most four leaf buffers, and after the tree, and again in the
 ECO on extracted parasitics, each gate whose registers arrive more than 60 ps early gets one or two
@@ -164,6 +170,10 @@ where that has room. The tree then has 1,491 gate copies and 6,161 buffers and i
 um2 together); the ``clk`` spread at slow is 234 ps, the worst clock-pin slew at typical 104.7 ps,
 and the port-register skew 0.125 ns for ``clk`` and 0.040 ns for ``cfg_clk``, both at slow. The
 port groups spread 178, 77, 29 and 84 ps (pixel inputs, pixel outputs, record outputs, bus).
+Release 1.3's tree, built by the same flow on the repaired RTL, has 1,467 gate copies and 6,030
+buffers and inverters (112,438 um2 together); its ``clk`` spread at slow is 273 ps, the worst
+clock-pin slew at typical 105.4 ps, the port-register skew 0.207 ns for ``clk`` and 0.071 ns for
+``cfg_clk`` at slow, and the port groups spread 126, 101, 189 and 138 ps.
 
 The clock tree of release 1.1 had 1,316 clock gate copies and 5,590 buffers and inverters on the
 way to the register clock pins (104,140 um2 together), against 4,569 gate copies and 2,617 buffers
@@ -201,14 +211,14 @@ faster grade the block's own share of a pixel input path shrinks from 5.033 to 4
 output path from 4.133 to 3.3 ns. The GDS, LEF, netlists, SPEF and the timing models serve both
 grades, since the models' arcs do not depend on the period.
 
-The clock tree is the same at both grades. In release 1.2's release run (run record Release 1.2)
-the ``clk`` registers' mean insertion delay was 2.398 ns at slow and 0.982 ns at fast, with 234 and
-85 ps from 5% to 95%, and ``cfg_clk``'s 2.436 and 1.017 ns, with 81 and 30 ps. Against its
+The clock tree is the same at both grades. In release 1.3's release run (run record Release 1.3)
+the ``clk`` registers' mean insertion delay was 2.408 ns at slow and 0.985 ns at fast, with 273 and
+104 ps from 5% to 95%, and ``cfg_clk``'s 2.418 and 1.009 ns, with 133 and 57 ps. Against its
 budgets, with the chip's registers clocked at the block's mean insertion delay, the block keeps at
-133 MHz and slow (``make port-slack``) +0.681 ns at the pixel inputs (the pixel accept gate's enable
-from ``s_pix_tvalid``), +2.339 ns at the pixel outputs, +2.051 ns at the record outputs, +3.961 ns
-at the bus inputs and +5.214 ns at the bus outputs, and at least +0.134 ns of hold at fast (pixel
-outputs); at 120 MHz each setup figure is 0.833 ns larger. Where the chip clocks its registers at
+133 MHz and slow (``make port-slack``) +0.601 ns at the pixel inputs, +2.326 ns at the pixel
+outputs, +2.046 ns at the record outputs, +3.331 ns at the bus inputs and +5.022 ns at the bus
+outputs, and at least +0.102 ns of hold at fast (pixel outputs); at 120 MHz each setup figure is
+0.833 ns larger (release 1.2: +0.681, +2.339, +2.051, +3.961 and +5.214 ns, hold +0.134 ns). Where the chip clocks its registers at
 the ports later than the block's mean insertion delay, beyond the uncertainty, the difference comes
 off the setup figures at the inputs and off hold at the outputs; where earlier, off setup at the
 outputs and off hold at the inputs.
@@ -360,14 +370,16 @@ obstructions, the SDC and SPEF files, and the GDS outline, TopMetal1 and TopMeta
 It then times a few ports of each mode (8 in ``func``, 6 in ``shift``), for setup and hold at the
 slow and fast corners, on the block's netlist with its SPEF and on one copy of the models, and the
 slacks must agree within 5 ps. From release 1.2 on it also times the probed ports with the 133 MHz
-SDC. On the final layout of release 1.2's release run it gave 30 of 30 items and 88 of 88 slacks
-within 0.8 ps (release 1.1: 29 of 29 and 56 of 56 within 1.1 ps; release 1.0: within 0.7 ps). ``make views-check-spoiled`` requires it to fail on a LEF without one
+SDC. On the final layout of release 1.3's release run it gave 30 of 30 items and 88 of 88 slacks
+within 0.7 ps (release 1.2: the same within 0.8 ps; release 1.1: 29 of 29 and 56 of 56 within
+1.1 ps; release 1.0: within 0.7 ps). ``make views-check-spoiled`` requires it to fail on a LEF without one
 pin and on a model with 50 ps of setup added. Not compared are the netlist against the layout (LVS
 is in sign-off), the SPEF values, the slack at ports other than those probed and the insertion delays.
 
-The hand-off comes from the final layout of release 1.2, which signed off at both grades (run record
-Release 1.2): the views of a clean checkout of 15c4185 after ``make signoff``. Release 1.1's views
-(run record Release 1.1) are built with ``FLOW_RELEASE=1.1`` and release 1.0's (run record Release
-1.0) with ``FLOW_RELEASE=1.0``; the three LEFs have the same pins and outline.
+The hand-off comes from the final layout of release 1.3, which signed off at both grades (run record
+Release 1.3): the views of a clean checkout of a691632 after ``make signoff``. The views of earlier
+releases come from their own commits, because release 1.3 changed the RTL: release 1.2's from
+15c4185 (run record Release 1.2), release 1.1's from 4a89266 (run record Release 1.1) and release
+1.0's from 88469c5 (run record Release 1.0 rerun). The four LEFs have the same pins and outline.
 ``make signoff`` builds the views after the ECO, and ``make views`` alone rebuilds them from the
 final database.

@@ -386,9 +386,9 @@ sweep never changes outcome.
 Only about 1,600 cells around the bus carry delays (the slave, the register block, both reset
 synchronizers, the logic that feeds them and their clock trees), because Icarus annotates the whole
 block too slowly. Icarus does not run the kit's timing checks, so a flop whose input changes at its
-edge takes the value present there, and metastability is not modelled. On release 1.2's layout the
-sweep found the ``clk`` side performing a read of CONTROL in place of the write at 77 of 187 points
-at slow (run record Release 1.3 development runs).
+edge takes the value present there, and metastability is not modelled. The target fails on
+release 1.2's layout (run record Release 1.3 development runs). On release 1.3's layout it found no
+other outcome at 672 points, at both corners (run record Release 1.3).
 
 Netlist checks of our own
 -------------------------
@@ -470,8 +470,11 @@ Known weaknesses
 
 The mutant check of sign-off draws 30 mutants over the whole design and 20 more in control logic. In
 the closure pass's sign-off run the bench caught 29 of the first and 19 of the second, and the
-survivors were the first two mutants below. The other two survived an earlier draw. None of the
-four changes an output under any input that the specification allows, so no test can catch them.
+survivors were the first two mutants below. The RTL of release 1.3 changes the draw: in its
+development run the bench caught 28 of the first and 19 of the second, and the survivors were
+``flat``, ``template_line`` without its reset and ``s06_valid`` without its reset. The other two
+survived an earlier draw. None of the five changes an output under any input that the specification
+allows, so no test can catch them.
 They are kept here rather than removed from the RTL, because the RTL is not changed to suit the
 bench.
 
@@ -490,6 +493,12 @@ bench.
      - The flop loads ``s05_valid``, which is reset, on the first ``clk`` edge of a reset, and the
        clock runs through every reset. Before that edge it only feeds ``s07_valid`` and the idle term of
        the registers, and every register that uses them is held in reset.
+   * - ``u_phase_engine.u_axis_x.template_line`` without its reset
+     - The line of 2R+1 template terms only feeds the products, and the product registers load only
+       in cycles with ``level_term``. The line shifts in each cycle of the phase's read stream, from
+       its step 0, and the first ``level_term`` comes with the term of step 2R, so by then every tap
+       holds a term of this phase. Each phase starts its stream at step 0 again, after a reset too,
+       so no value from before the phase, reset or not, reaches a product.
    * - ``u_phase_engine.u_offset_gate`` enabled in every cycle of the phase
      - The rounding offsets take the cell sum and the committed template sum. Neither changes between
        ``L+3`` and ``L+110``, because the projection set is not written again before the well-formed

@@ -323,7 +323,7 @@ The hand-off views had these sizes: GDS 130.6 MB, LEF 52 kB, netlists 22.5 and 2
 Reports of this layout, with sign-off's extracted parasitics, are in ``release_1_2/`` (clock tree,
 port clocks, SRAM pins and leads, port slack and worst paths at 133 MHz, leads, port slack and worst
 paths at 120 MHz, detours) and in ``doc/`` (stage slack and cloned registers at both grades). The
-layout picture is ``layout.png``; release 1.1's is ``layout_release_1_1.png``.
+layout picture is ``layout_release_1_2.png``; release 1.1's is ``layout_release_1_1.png``.
 
 Release 1.1 from the release commit
 -----------------------------------

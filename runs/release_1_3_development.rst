@@ -97,8 +97,8 @@ and LVS (13 of 13) among them, and frozen, rebuilt, levels, faults and record ha
      - 133 MHz
    * - setup slow / typical / fast (``func``)
      - +1.189 / +2.873 / +3.465; +0.356 / +2.040 / +2.632 at 133 MHz
-     - +1.421 / +2.819 / +3.573
-     - +0.588 / +1.986 / +2.740
+     - +1.421 / +2.819 / +3.459
+     - +0.588 / +1.986 / +2.626
    * - hold slow / typical / fast
      - +0.222 / +0.127 / +0.080
      - +0.233 / +0.141 / +0.071

@@ -7,18 +7,24 @@ its projections, flags the pixels that lie too far from the interpolated templat
 by normalized cross-correlation and folds it into the template. It is hardened flat on IHP SG13G2
 at 120 MHz with eight SRAMs, and the chip places four copies.
 
-![Routed design of release 1.2, cells coloured by unit](runs/layout.png)
+![Routed design of release 1.3, cells coloured by unit](runs/layout.png)
 
-**Release 1.3, the repair of the bus resets, is built by this checkout and signed off in its
-development run; its release run is still to come.** Every `s_cfg_*` output now comes from a register,
-the bus request is loaded one edge before its handshake, and the RTL's assertions are off in scan
-shift (Release 1.3, below). On the layout that the development checkout of 33f0ae1 built, both
-`signoff run --record` configurations ended with SIGNOFF PASS (29 checks each, DRC with the kit's
-extra rules and LVS among them) and every own check of `make signoff` passed, each failing on its
-spoiled input (run record Release 1.3 development runs). Release 1.2 (commit 15c4185)
-stays the released design until one `make signoff` from a clean checkout signs release 1.3 off.
+**Release 1.3, the repair of the bus resets, is signed off at both speed grades** on one layout.
+`make signoff` from a clean checkout of a691632 built the layout (run record Release 1.3 in `runs/`).
+Its first sign-off ran out of memory, so a second `make signoff` in the same checkout, which found
+the layout up to date, ran the two sign-off runs, and the own checks ran as `make signoff-own`
+beside their last DRC decks. Both sign-off configurations, `trancoso_tmu` (120 MHz) and
+`trancoso_tmu_133` (133 MHz), ended with SIGNOFF PASS: 29 checks passed in each, lock, DRC with the kit's extra rules and LVS
+among them, and 5 had nothing to judge (frozen, rebuilt, levels, faults; and record, which
+`--record` wrote). Every own check passed at both grades where it takes the grade, `gate-reset`
+(the gate-level sweep of `cfg_rst_n` across the bus handshake) among them, and each failed on its
+spoiled input as it must. Every `s_cfg_*` output now comes from a register, the bus request is
+loaded one edge before its handshake, and the RTL's assertions are off in scan shift (Release 1.3,
+below). Setup at the slow corner is +0.588 ns at 133 MHz and +1.421 ns at 120 MHz, hold at fast
++0.071 ns. The block draws 105.8 mW at the workload at 120 MHz (target 113 mW) and 117.5 mW at
+133 MHz, and its clock network 25.0 and 27.8 mW (target 36 mW at 120 MHz).
 
-**Release 1.2 is signed off at two speed grades**, the specification's 120 MHz and 133 MHz (`clk`
+**Release 1.2 stays signed off** at its commit, at two speed grades, the specification's 120 MHz and 133 MHz (`clk`
 7.5 ns, `cfg_clk` 15 ns), on one layout. `make signoff`, run once without a break from a clean
 checkout of 15c4185 (run record Release 1.2 in `runs/`), ended with SIGNOFF PASS for both sign-off
 configurations, `trancoso_tmu` (120 MHz) and `trancoso_tmu_133` (133 MHz): 29 checks passed in
@@ -170,14 +176,16 @@ The bench gained a watch of the bus outputs in every run, `rst_n` under a ready 
 extracted delays at slow and fast. On release 1.2's RTL the bench failed in `reset_core` and
 `smallest`, and `make gate-reset` found the `clk` side performing a read of CONTROL in place of the
 offered write, at 77 of 187 points at slow. Every run passes on release 1.3's RTL and layout
-(run record Release 1.3 development runs). The flow is release 1.2's, with one ECO step added
-after the two rounds (`ECO_OPENS=1`, the default): nets whose extracted wires leave pins apart are
-routed again. On release 1.3's layout detailed routing had left one such net, which sign-off's
-parasitics check found.
+(run records Release 1.3 development runs and Release 1.3). The flow is release 1.2's, with one
+ECO step added after the two rounds (`ECO_OPENS=1`, the default): nets whose extracted wires leave
+pins apart are routed again. On release 1.3's layout detailed routing leaves one such net, which
+sign-off's parasitics check found in the development run; the step routes it again. No ECO script
+or metal patch of release 1.2 fell out of use, and none outside the flow was written for 1.3. The
+release run rebuilt the development run's layout (run record Release 1.3).
 
-| Figure | Release 1.2 | Release 1.3 development run, 120 MHz | 133 MHz |
+| Figure | Release 1.2 | Release 1.3, 120 MHz | Release 1.3, 133 MHz |
 |---|---|---|---|
-| setup slow / typical / fast (`func`) | +1.189 / +2.873 / +3.465 ns; +0.356 / +2.040 / +2.632 ns at 133 MHz | +1.421 / +2.819 / +3.573 ns | +0.588 / +1.986 / +2.740 ns |
+| setup slow / typical / fast (`func`) | +1.189 / +2.873 / +3.465 ns; +0.356 / +2.040 / +2.632 ns at 133 MHz | +1.421 / +2.819 / +3.459 ns | +0.588 / +1.986 / +2.626 ns |
 | hold slow / typical / fast (`func`) | +0.222 / +0.127 / +0.080 ns | +0.233 / +0.141 / +0.071 ns | the same |
 | `shift` setup / hold, slow to fast | +6.467 to +8.409 / +0.080 to +0.222 ns | +5.853 to +8.163 / +0.071 to +0.233 ns | the same |
 | power at the workload, typical; clock network | 106.2 mW, 25.5 mW; 118.0 mW, 28.4 mW at 133 MHz | 105.8 mW, 25.0 mW | 117.5 mW, 27.8 mW |
@@ -187,55 +195,62 @@ parasitics check found.
 | hand-off views, LEF pins | 30 of 30 items, 88 of 88 slacks within 0.8 ps; LEF as 1.0 | 30 of 30 items, 88 of 88 slacks within 0.7 ps; LEF as 1.0 | the same |
 | static IR drop, VDD | 0.098%; 0.108% at 133 MHz | 0.102% | 0.114% |
 | placed cells, standard-cell area, wire | 96,682, 1.633 mm2, 4.355 m | 96,480, 1.631 mm2, 4.357 m | the same |
-| sign-off | SIGNOFF PASS at both grades, 29 checks each | SIGNOFF PASS, 29 checks (DRC 10,788 s) | SIGNOFF PASS, 29 checks (DRC 10,123 s) |
+| equivalence with the RTL, next states | 13,173 of 13,174 proved | 13,175 of 13,175 proved | the same |
+| mutants, whole design / control | 29 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | the same |
+| sign-off | SIGNOFF PASS at both grades, 29 checks each | SIGNOFF PASS, 29 checks (DRC 11,190 s) | SIGNOFF PASS, 29 checks (DRC 11,121 s) |
 
-Open in release 1.3: the release run from a clean checkout. `make gate-reset` annotates delays on
+Open in release 1.3: `make gate-reset` annotates delays on
 about 1,600 cells around the bus (the slave, the registers, both reset synchronizers and their
 clock trees), with every other cell at zero delay, and Icarus does not model metastability. The
 bench's own acceptance check still allows the fourth `cfg_clk` edge after a release (the reset under
-a ready holds its reads to the fifth). The open items of release 1.2 remain.
+a ready holds its reads to the fifth). The open items of release 1.2 remain, but the cell buffers'
+read is no longer the worst path: at 133 MHz and slow it has +0.608 ns, and the variance read
++0.588 ns (run record Release 1.3). The new survivor of the mutant check, `template_line` without its
+reset, changes no output (Trancoso-TMU verification plan, Known weaknesses).
 
 ## Targets and results
 
-Release 1.2's figures are from its release run (run record Release 1.2 in `runs/`): the layout that
-a clean checkout of 15c4185 builds, with the whole `signoff run` of both grades and the own checks
-of `make signoff`; "the same" in the 133 MHz column means the figure does not depend on the grade.
+Release 1.3's figures are from its release run (run record Release 1.3 in `runs/`): the layout that
+a clean checkout of a691632 builds, with the whole `signoff run` of both grades and the own checks of
+`make signoff`. Release 1.2's are from its release run (run record Release 1.2): the layout that a
+clean checkout of 15c4185 builds. "The same" in a 133 MHz column means the figure does not depend on
+the grade.
 Release 1.1's are from its release run (run record Release 1.1): the layout that a clean checkout of
 4a89266 builds.
 Release 1.0's are from its release run at 0587afa (run record Release 1.0). Slow corner with maximum
 RC, fast corner with minimum RC, 5% OCV.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 120 MHz | Release 1.2, 133 MHz | Status |
-|---|---|---|---|---|---|---|
-| core clock, setup | 8.333 ns; 7.5 ns at 133 MHz | WNS +0.613 ns at slow in `func`, TNS 0 | WNS +0.797 ns at slow in `func`, TNS 0 | WNS +1.189 ns at slow in `func`, TNS 0 | WNS +0.356 ns at slow in `func` at 7.5 ns, TNS 0 | met |
-| hold, slow and fast corner | 0 ns or more | +0.214 ns slow, +0.068 ns fast | +0.223 ns slow, +0.075 ns fast | +0.222 ns slow, +0.080 ns fast | the same | met |
-| AXI4-Lite clock, scan shift | 16.666 ns (15 ns at 133 MHz), 20 ns | `shift` setup +5.775 ns, hold +0.068 ns | `shift` setup +5.999 ns, hold +0.075 ns | `shift` setup +6.467 ns, hold +0.080 ns | `cfg_clk` at 15 ns; `shift` the same | met |
-| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | the same | `sdc`, `constrained` and `exceptions` pass | the same, at 7.5 and 15 ns | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | 0 pins over at every corner in both modes; worst SRAM pin 0.582 ns against 0.595 | 0 pins over; worst SRAM pin 0.436 ns against 0.595, worst SRAM output 47.7 fF against 64 | 0 pins over; worst SRAM pin 0.525 ns against 0.595, worst SRAM output 47.6 fF against 64 | the same | met |
-| clock-pin slew | 150 ps at typical | 132.4 ps, 0 of 13,123 pins over | 122.5 ps, 0 of 13,123 pins over | 104.7 ps, 0 of 13,123 pins over | the same | met |
-| port-register skew | 0.5 ns from the mean (`func`) | 0.206 ns `clk`, 0.082 ns `cfg_clk` | 0.343 ns `clk`, 0.112 ns `cfg_clk` | 0.125 ns `clk`, 0.040 ns `cfg_clk` | the same | met |
-| port-register spread, own check | 500 ps in one port group (floorplan note) | 176, 32, 80, 159 ps at slow | 368, 19, 96, 218 ps at slow | 178, 77, 29, 84 ps at slow | the same | met |
-| clock insertion, slow / fast | reported | `clk` 2.449 / 1.040 ns mean, 239 / 104 ps spread (5% to 95%) | `clk` 2.412 / 0.986 ns mean, 410 / 149 ps spread | `clk` 2.398 / 0.982 ns mean, 234 / 85 ps spread | the same | reported |
-| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.725 ns | 0 of 17 stages negative, worst s02 +0.797 ns (Stage slack, in `doc/`) | 0 of 17 stages negative, worst s02 +1.189 ns | 0 of 17 stages negative, worst s02 +0.356 ns (Stage slack at 133 MHz, in `doc/`) | met |
-| cloned registers | list from the routed database | none cloned | none cloned (Broadcast and cloned registers, in `doc/`) | none cloned | none cloned | met |
-| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing | 0 after routing | 0 after routing | the same layout | met |
-| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | 512, RTL and routed netlist | 512, RTL and routed netlist | the same | met |
-| compare start | exactly 112 cycles | 112, RTL and routed netlist | 112, RTL and routed netlist | 112, RTL and routed netlist | the same | met |
-| template write | at most 16 cycles | 15, RTL and routed netlist | 15, RTL and routed netlist | 15, RTL and routed netlist | the same | met |
-| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same (RTL unchanged) | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same, the bench at 7.5 ns | met |
-| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | 24 of 24; pass; pass | 24 of 24; pass; pass | the same | met |
-| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 96,237 placed; 1.716 mm2 of standard cells | 74,170 synthesized, 69,802 without buffers and ties, 95,723 placed; 1.622 mm2 | 74,170 synthesized, 69,802 without buffers and ties, 96,682 placed; 1.633 mm2 | the same layout | met against the corrected plan |
-| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | the same outline | the same outline | the same | met |
-| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | floorplan check 13 of 13; LEF pins identical to 1.0 (273 pins, 460 shapes) | floorplan check 13 of 13; LEF pins identical to 1.0 | the same | met |
-| TopMetal2 | left to the chip | no shape (`make top-metal2`) | no shape (`make top-metal2`) | no shape (`make top-metal2`) | the same | met |
-| power at the workload | 1.0: reported; 1.1, and 1.2 at 120 MHz: at most 113 mW; 1.2 at 133 MHz: reported | 133.4 mW at typical | 103.9 mW at typical (Power breakdown of release 1.1, in `runs/`) | 106.2 mW at typical (Release 1.2, in `runs/`) | 118.0 mW at typical, reported | met |
-| clock network power | 1.1, and 1.2 at 120 MHz: at most 36 mW; 1.2 at 133 MHz: reported | 52.3 mW (Power breakdown of release 1.0, in `runs/`) | 23.1 mW | 25.5 mW | 28.4 mW, reported | met |
-| static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW | 0.103% VDD, 0.090% VSS at 103.9 mW | 0.098% VDD, 0.090% VSS at 106.2 mW | 0.108% VDD, 0.099% VSS at 118.0 mW | met |
-| DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | pass, 862 rules with the extra rules (the same limits) | pass, 862 rules with the extra rules (the same limits) | the same | met |
-| LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | pass, 13 of 13 items | pass, 13 of 13 items | the same | met |
-| antennas | clean | 0 nets | 0 nets | 0 nets | the same | met |
-| scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,637 to 1,644 flops, shift passes (3,544 cycles) | the same | met |
-| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | `views-check` 29 of 29 items, 56 of 56 slacks within 1.1 ps | `views-check` 30 of 30 items, 88 of 88 slacks within 0.8 ps, at both grades | the same | met |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 120 MHz | Release 1.2, 133 MHz | Release 1.3, 120 MHz | Release 1.3, 133 MHz | Status |
+|---|---|---|---|---|---|---|---|---|
+| core clock, setup | 8.333 ns; 7.5 ns at 133 MHz | WNS +0.613 ns at slow in `func`, TNS 0 | WNS +0.797 ns at slow in `func`, TNS 0 | WNS +1.189 ns at slow in `func`, TNS 0 | WNS +0.356 ns at slow in `func` at 7.5 ns, TNS 0 | WNS +1.421 ns at slow in `func`, TNS 0 | WNS +0.588 ns at slow in `func` at 7.5 ns, TNS 0 | met |
+| hold, slow and fast corner | 0 ns or more | +0.214 ns slow, +0.068 ns fast | +0.223 ns slow, +0.075 ns fast | +0.222 ns slow, +0.080 ns fast | the same | +0.233 ns slow, +0.071 ns fast | the same | met |
+| AXI4-Lite clock, scan shift | 16.666 ns (15 ns at 133 MHz), 20 ns | `shift` setup +5.775 ns, hold +0.068 ns | `shift` setup +5.999 ns, hold +0.075 ns | `shift` setup +6.467 ns, hold +0.080 ns | `cfg_clk` at 15 ns; `shift` the same | `shift` setup +5.853 ns, hold +0.071 ns | `cfg_clk` at 15 ns; `shift` the same | met |
+| uncertainty, port budgets, derates | 250/50 ps; 3.3, 4.2, 7.5 ns; 5% | `sdc`, `constrained` and `exceptions` pass | the same | `sdc`, `constrained` and `exceptions` pass | the same, at 7.5 and 15 ns | `sdc`, `constrained` and `exceptions` pass | the same, at 7.5 and 15 ns | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | 0 pins over at every corner in both modes; worst SRAM pin 0.582 ns against 0.595 | 0 pins over; worst SRAM pin 0.436 ns against 0.595, worst SRAM output 47.7 fF against 64 | 0 pins over; worst SRAM pin 0.525 ns against 0.595, worst SRAM output 47.6 fF against 64 | the same | 0 pins over; worst SRAM pin 0.538 ns against 0.595, worst SRAM output 43.8 fF against 64 | the same | met |
+| clock-pin slew | 150 ps at typical | 132.4 ps, 0 of 13,123 pins over | 122.5 ps, 0 of 13,123 pins over | 104.7 ps, 0 of 13,123 pins over | the same | 105.4 ps, 0 of 13,124 pins over | the same | met |
+| port-register skew | 0.5 ns from the mean (`func`) | 0.206 ns `clk`, 0.082 ns `cfg_clk` | 0.343 ns `clk`, 0.112 ns `cfg_clk` | 0.125 ns `clk`, 0.040 ns `cfg_clk` | the same | 0.207 ns `clk`, 0.071 ns `cfg_clk` | the same | met |
+| port-register spread, own check | 500 ps in one port group (floorplan note) | 176, 32, 80, 159 ps at slow | 368, 19, 96, 218 ps at slow | 178, 77, 29, 84 ps at slow | the same | 126, 101, 189, 138 ps at slow | the same | met |
+| clock insertion, slow / fast | reported | `clk` 2.449 / 1.040 ns mean, 239 / 104 ps spread (5% to 95%) | `clk` 2.412 / 0.986 ns mean, 410 / 149 ps spread | `clk` 2.398 / 0.982 ns mean, 234 / 85 ps spread | the same | `clk` 2.408 / 0.985 ns mean, 273 / 104 ps spread | the same | reported |
+| stage slack | table from the routed database | 0 of 17 stages negative, worst s02 +0.725 ns | 0 of 17 stages negative, worst s02 +0.797 ns (Stage slack, in `doc/`) | 0 of 17 stages negative, worst s02 +1.189 ns | 0 of 17 stages negative, worst s02 +0.356 ns (Stage slack at 133 MHz, in `doc/`) | 0 of 17 stages negative, worst s02 +1.421 ns | 0 of 17 stages negative, worst s02 +0.588 ns | met |
+| cloned registers | list from the routed database | none cloned | none cloned (Broadcast and cloned registers, in `doc/`) | none cloned | none cloned | none cloned | none cloned | met |
+| detours | none over twice the half perimeter and 100 um | 0 at global route and after routing | 0 after routing | 0 after routing | the same layout | 0 after routing | the same layout | met |
+| throughput | one 2,048-pixel cell every 512 cycles | 512, RTL and routed netlist | 512, RTL and routed netlist | 512, RTL and routed netlist | the same | 512, RTL and routed netlist | the same | met |
+| compare start | exactly 112 cycles | 112, RTL and routed netlist | 112, RTL and routed netlist | 112, RTL and routed netlist | the same | 112, RTL and routed netlist | the same | met |
+| template write | at most 16 cycles | 15, RTL and routed netlist | 15, RTL and routed netlist | 15, RTL and routed netlist | the same | 15, RTL and routed netlist | the same | met |
+| bench, coverage, mutants | every run; 90%; 26/30, 14/20 | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same (RTL unchanged) | pass; 99.8% lines, 99.5% branches; 29/30, 19/20 | the same, the bench at 7.5 ns | pass; 99.8% lines, 99.8% branches; 28/30, 19/20 | the same, the bench at 7.5 ns | met |
+| gate-level bench, equivalence, RTL match | every run; proved | 24 of 24; pass; pass | 24 of 24; pass; pass | 24 of 24; pass; pass | the same | 24 of 24; pass; pass | the same | met |
+| size | about 34,000 cells first estimated; about 80,000 synthesized and 95,000 placed as corrected after trial synthesis (Specification, Size) | 74,170 synthesized, 69,802 without buffers and ties, 96,237 placed; 1.716 mm2 of standard cells | 74,170 synthesized, 69,802 without buffers and ties, 95,723 placed; 1.622 mm2 | 74,170 synthesized, 69,802 without buffers and ties, 96,682 placed; 1.633 mm2 | the same layout | 74,200 synthesized, 69,862 without buffers and ties, 96,480 placed; 1.631 mm2 | the same layout | met against the corrected plan |
+| utilization, outline | 56% at 3:2, outline fixed at RTL freeze | die 3.831 mm2, 2,390.40 x 1,602.72 um | the same outline | the same outline | the same | the same outline | the same | met |
+| pins, routing layers, macros | pixels west, results east, bus and scan south; Metal2 to Metal5; macros 1.92 um apart | floorplan check 13 of 13 | floorplan check 13 of 13; LEF pins identical to 1.0 (273 pins, 460 shapes) | floorplan check 13 of 13; LEF pins identical to 1.0 | the same | floorplan check 13 of 13; LEF pins identical to 1.0 | the same | met |
+| TopMetal2 | left to the chip | no shape (`make top-metal2`) | no shape (`make top-metal2`) | no shape (`make top-metal2`) | the same | no shape (`make top-metal2`) | the same | met |
+| power at the workload | 1.0: reported; 1.1, and 1.2 and 1.3 at 120 MHz: at most 113 mW; at 133 MHz: reported | 133.4 mW at typical | 103.9 mW at typical (Power breakdown of release 1.1, in `runs/`) | 106.2 mW at typical (Release 1.2, in `runs/`) | 118.0 mW at typical, reported | 105.8 mW at typical (Release 1.3, in `runs/`) | 117.5 mW at typical, reported | met |
+| clock network power | 1.1, and 1.2 and 1.3 at 120 MHz: at most 36 mW; at 133 MHz: reported | 52.3 mW (Power breakdown of release 1.0, in `runs/`) | 23.1 mW | 25.5 mW | 28.4 mW, reported | 25.0 mW | 27.8 mW, reported | met |
+| static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW | 0.103% VDD, 0.090% VSS at 103.9 mW | 0.098% VDD, 0.090% VSS at 106.2 mW | 0.108% VDD, 0.099% VSS at 118.0 mW | 0.102% VDD, 0.092% VSS at 105.8 mW | 0.114% VDD, 0.102% VSS at 117.5 mW | met |
+| DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | pass, 862 rules with the extra rules (the same limits) | pass, 862 rules with the extra rules (the same limits) | the same | pass, 862 rules with the extra rules (the same limits) | the same | met |
+| LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | pass, 13 of 13 items | pass, 13 of 13 items | the same | pass, 13 of 13 items | the same | met |
+| antennas | clean | 0 nets | 0 nets | 0 nets | the same | 0 nets | the same | met |
+| scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,637 to 1,644 flops, shift passes (3,544 cycles) | the same | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | the same | met |
+| hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | `views-check` 29 of 29 items, 56 of 56 slacks within 1.1 ps | `views-check` 30 of 30 items, 88 of 88 slacks within 0.8 ps, at both grades | the same | `views-check` 30 of 30 items, 88 of 88 slacks within 0.7 ps, at both grades | the same | met |
 
 The block is one flat level, so there is no hierarchy to time flat. Sign-off reads the SRAMs as
 black boxes in DRC and LVS, so the 1.92 um seams between them are checked only by the floorplan
@@ -289,7 +304,8 @@ checks run while the flow places the block. In one job it took 1,588 s in CI at 
 jobs it took 20 min 21 s from a fresh clone on this machine at 4 threads a job, beside other runs,
 795 s at the release 1.1 commit 4a89266 (flow of release 1.1) on 7 cores beside the release run,
 and 976 s at the release 1.2 commit 15c4185 (flow of release 1.2), also on 7 cores beside its release
-run.
+run, and 21 min 1 s at 953f1e0 (release 1.3's RTL, bench and flow) beside the development run's
+sign-off.
 Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`, `make place`,
 `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make reports` (stage slack,
 cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `make detours-grt`,
@@ -306,7 +322,8 @@ for the sign-off configuration, the reports and the power breakdown, whose outpu
 
     make signoff
 
-rebuilds the block from a clean checkout to GDS and runs the two ECO rounds. The one layout is then
+rebuilds the block from a clean checkout to GDS and runs the two ECO rounds and the reroute of nets
+that the extracted wires show split (`ECO_OPENS=1`, the default). The one layout is then
 signed off at two speed grades, side by side: `signoff run signoff/trancoso_tmu.toml --record` at
 120 MHz (`clk` 8.333 ns, `constraints/func.sdc`) and `signoff run signoff/trancoso_tmu_133.toml
 --record` at 133 MHz (`clk` 7.5 ns, `constraints/func_133.sdc`, `design_133.json`), on 7 cores each
@@ -324,35 +341,41 @@ handshake), and last `make spoiled`, which runs each own check on a spoiled inpu
 where it must fail, those that take the grade at both. `reset-bounds` holds the release bound of
 each reset port (`set_max_delay` from `rst_n` and `cfg_rst_n`) to the shortest period of the clocks
 whose registers the port reaches, in the functional SDC of each grade, so `rst_n` is held to the
-`clk` period and `cfg_rst_n` to the `cfg_clk` period. In release 1.2's release run the flow to
-GDS took 62 minutes and the ECO 50 on 8 cores, the two sign-off runs side by side 2 h 13 min on 15
-cores (DRC alone 7,939 and 7,946 s) and the own checks 50 minutes, 4 h 55 min in all (release 1.1:
-50, 37, 127 for one grade and 31 minutes; release 1.0: about 64, 40, 125 and 40 minutes). It runs outside CI. Only SIGNOFF PASS from the command at both grades,
-with every own check passing, signs the block off. `FLOW_RELEASE=1.0` on the command line builds
-and signs off release 1.0 instead; a build folder made for one release starts again from synthesis
-for the other.
+`clk` period and `cfg_rst_n` to the `cfg_clk` period. In release 1.3's release run the flow to
+GDS took 63 minutes and the ECO 65 on 8 cores, the two sign-off runs side by side 3 h 7 min on 15
+cores (DRC alone 11,190 and 11,121 s) and the own checks 1 h 42 min, beside the last DRC decks
+(release 1.2: 62, 50, 133 and 50 minutes, one after the other; release 1.1: 50, 37, 127 for one grade and 31 minutes; release 1.0:
+about 64, 40, 125 and 40 minutes). The two sign-off runs hold about 33 GB together while they run
+(about 8 GB for each `signoff` process and 3 to 4 GB for each DRC deck), so on a 48 GB machine nothing
+large may run beside them: in release 1.3's release run two more `signoff run` processes beside
+them made the kernel end both. It runs outside CI. Only SIGNOFF PASS from the command at both grades,
+with every own check passing, signs the block off. `FLOW_RELEASE=1.0` or `1.1` on the command line
+builds and signs off this checkout's RTL with that release's flow settings; a build folder made for
+one flow release starts again from synthesis for another. The released designs themselves are built
+from their commits: release 1.2 from 15c4185, release 1.1 from 4a89266 and release 1.0 from 88469c5,
+since release 1.3 changed the RTL.
 
 ## Hand-off views
 
 `make views` writes them to `build/views/` from the final layout (`make signoff` builds them after
 the ECO). They are built, not committed. The integration notes (Trancoso-TMU integration notes)
-say how to use them. In release 1.2's release run:
+say how to use them. In release 1.3's release run:
 
 | View | Files | Size |
 |---|---|---|
-| GDS with the SRAM cells merged in | `trancoso_tmu.gds` | 130.6 MB |
+| GDS with the SRAM cells merged in | `trancoso_tmu.gds` | 130.5 MB |
 | LEF abstract (pins, obstructions on Metal1 to Metal5, TopMetal1 supply stripes as pins) | `trancoso_tmu.lef` | 52 kB |
 | Verilog netlist, without and with supply pins | `trancoso_tmu.v`, `trancoso_tmu_pg.v` | 22.5 MB, 25.4 MB |
-| SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 101.9 MB each |
-| standalone SDC per grade and mode | `trancoso_tmu_{func,shift}.sdc`, and `trancoso_tmu_func_133.sdc` for 133 MHz | 122 kB each |
+| SPEF at slow, typical and fast | `trancoso_tmu_{slow,typ,fast}.spef` | 101.8 to 101.9 MB each |
+| standalone SDC per grade and mode | `trancoso_tmu_{func,shift}.sdc`, and `trancoso_tmu_func_133.sdc` for 133 MHz | 123 kB each |
 | Liberty models per mode at slow and fast, for max and min analysis | `trancoso_tmu_{func,shift}_{slow,fast}[_min].lib` | 221 to 222 kB each |
 
 Only the functional SDC differs between the grades. The GDS, LEF, netlists, SPEF and the Liberty
 models, which are written from the 120 MHz SDC, serve both. `make views-check` also times the probed
-ports with the 133 MHz SDC, on the block and on its models. In release 1.2's release run it held
+ports with the 133 MHz SDC, on the block and on its models. In release 1.3's release run it held
 them to one another and to the block's own timing: 30 of 30 items passed, and 88 of 88 slacks at
-the probed ports, at both grades, agreed within 0.8 ps (release 1.1: 29 of 29 and 56 of 56 within
-1.1 ps, one grade). The LEF's 273 pins with 460 shapes and its outline equal release 1.0's (`make
-lef-pins-check`), so a chip floorplan made for release 1.0 or 1.1 takes release 1.2 without change;
-its mean clock insertion delay is 14 ps shorter at slow than release 1.1's (Trancoso-TMU
-integration notes, Clocks).
+the probed ports, at both grades, agreed within 0.7 ps (release 1.2: within 0.8 ps; release
+1.1: 29 of 29 and 56 of 56 within 1.1 ps, one grade). The LEF's 273 pins with 460 shapes and its
+outline equal release 1.0's (`make lef-pins-check`), so a chip floorplan made for an earlier release
+takes release 1.3 without change; its mean clock insertion delay at slow is 10 ps longer than
+release 1.2's for `clk` and 18 ps shorter for `cfg_clk` (Trancoso-TMU integration notes, Clocks).
