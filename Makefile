@@ -16,7 +16,7 @@ include scripts/power_report.mk
 include scripts/constraints.mk
 include scripts/gate_reset.mk
 
-.PHONY: all test model-test cases bench mutants early ci signoff signoff-own spoiled power-sources
+.PHONY: all test model-test cases bench full-scale mutants faults early ci signoff signoff-own spoiled power-sources
 
 all: ci
 
@@ -34,12 +34,33 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-rtl
 
+# The sign-off bench takes twelve runs at most, so the thirteenth case runs here, and as an extra bench
+# under coverage and mutants.
+FULL_SCALE_DIR = build/full-scale
+FULL_SCALE_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))")
+
+full-scale:
+	rm -rf $(FULL_SCALE_DIR)
+	mkdir -p $(FULL_SCALE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tmu_tb \
+	  --Mdir $(FULL_SCALE_DIR) -o bench -j 4 scripts/bench_cells.sv $(wildcard tb/models/*.sv) $(FULL_SCALE_FILES) \
+	  > $(FULL_SCALE_DIR)/build.log 2>&1 || { tail -n 20 $(FULL_SCALE_DIR)/build.log; exit 1; }
+	@$(FULL_SCALE_DIR)/bench +test=full_scale +period_ns=8.333 > $(FULL_SCALE_DIR)/run.log 2>&1; \
+	  status=$$?; grep -m 10 "^BENCH" $(FULL_SCALE_DIR)/run.log; \
+	  test $$status -eq 0 && grep -qx "BENCH PASS" $(FULL_SCALE_DIR)/run.log && ! grep -q "BENCH FAIL" $(FULL_SCALE_DIR)/run.log \
+	  || { echo "full-scale: FAIL"; exit 1; }
+
+# the project's planted faults, each of which full-scale must catch
+faults: mutants
+	signoff run $(SIGNOFF_CONFIG) --only faults -j $(SIGNOFF_CORES) --out build/signoff-faults
+
 # constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
 # the checks that every landing runs
-ci: model-test sdc-check mutants early reset-bounds-synth check-floorplan check-floorplan-spoiled
+ci: model-test sdc-check mutants faults early reset-bounds-synth check-floorplan check-floorplan-spoiled
 
 test: ci
 

@@ -285,8 +285,10 @@ a netlist the shift flushes every chain with zeros.
 Runs
 ----
 
-The bench has twelve runs, one per case. The design-review findings are those of the Trancoso-TMU
-design review.
+The bench has thirteen runs, one per case. Sign-off takes at most twelve runs of the bench, so
+``full_scale`` runs as an extra bench of the same testbench, which sign-off's coverage and mutant
+checks run but its bench and gate-level checks do not, and ``make full-scale`` runs it on its own.
+The design-review findings are those of the Trancoso-TMU design review.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +354,35 @@ design review.
        resets, and ``cfg_rst_n`` in test mode
      - DR-5, R2-2
      - Resets, Scan and modes
+   * - ``full_scale``
+     - bright 32 x 64 cells with sums near 370,000, above 2^18, and a white cell with the largest sum,
+       522,240. Then 16 x 32 cells with one bright column and two bright rows, each one pixel wide, on
+       a dark field and offset by up to three quarters of a pixel, so that the operands are about 425
+       on the lines and -29 between them
+     -
+     - Framing and projections, Phase engine
+
+The other cases keep every cell sum below 2^18 (at most 230,804, in ``workload``) and every
+normalized operand within -184 to 184. Two faults pass in all of them and fail in ``full_scale``,
+and sign-off's fault check plants each in a copy of the project and requires ``make full-scale`` to
+fail on it (``tests/faults/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - How ``full_scale`` shows it
+   * - the cell sum of the framing unit one bit short (``SUM_BITS`` 18)
+     - A sum can reach 2^18 only in a cell of more than 1,024 pixels with a mean over 128 at 32 x 64.
+       The lost 2^18 lowers the cell mean, so every operand of such a cell grows by 256, the
+       correlations tilt and the phases of the bright cells move by one to three steps.
+   * - the low Booth digits of the phase products without the bit below the sign
+     - While the template term fits 10 bits, the change takes exactly 1,024 off each low digit, a
+       constant that cancels in the peak search, until the 16-bit low sum wraps. That needs a term of
+       at least 353 against a cell operand that drives the product below -11,264, which the lines
+       (about 425 against -29) give and no textured cell does. The first four line cells then peak at
+       other shifts.
 
 Running the bench
 -----------------

@@ -21,6 +21,12 @@ MARGIN = 8
 # rows, amplitudes (LSB) and half widths (1/16 pixel) of the bands in the params case
 BANDS = ((48, 90, 20), (56, -80, 28), (40, 60, 24))
 
+# levels (LSB), columns and rows of the lines in the full_scale case
+LINE_BACKGROUND = 8
+LINE_LEVEL = 250
+LINE_COLUMNS = (7,)
+LINE_ROWS = (9, 22)
+
 # spacing rules of the case format
 TRANSFER_SPACING = 30
 SETTING_GUARD = 40
@@ -104,6 +110,16 @@ class Texture:
                  + (16 - fraction_x) * fraction_y * field[whole_y + 1][whole_x]
                  + fraction_x * fraction_y * field[whole_y + 1][whole_x + 1])
         return total >> 8
+
+
+class LineTexture(Texture):
+    """Lines one pixel wide on a flat field, in 1/16 LSB."""
+
+    def __init__(self, width, height, background, level, columns, rows):
+        self.width = width + 2 * MARGIN
+        self.height = height + 2 * MARGIN
+        self.field = [[16 * (level if x - MARGIN in columns or y - MARGIN in rows else background)
+                       for x in range(self.width)] for y in range(self.height)]
 
 
 def make_cell(rng, texture, width, height, shift_x=0, shift_y=0, noise=24, defects=0):
@@ -767,6 +783,38 @@ def case_reset_cfg(case):
     case.read(STATUS)
 
 
+def case_full_scale(case):
+    rng = case.rng
+
+    # bright cells at 32 x 64, whose sums lie above 2^18
+    case.enable()
+    texture = case.texture(base=170)
+    for index in range(6):
+        shift = (rng.randint(-20, 20), rng.randint(-20, 20)) if index >= 2 else (0, 0)
+        case.cell(texture, *shift, defects=rng.randint(0, 3) if index >= 2 else 0)
+
+    # a white cell, with the largest possible sum of 522,240
+    white = [[255] * case.width for _ in range(case.height)]
+    case.finishes.append(case.stream(cell_beats(white, case.width, case.height)))
+    case.shifts.append((0, 0))
+    case.cell(texture, rng.randint(-20, 20), rng.randint(-20, 20))
+
+    # One bright column in 16 and two bright rows in 32 put the lines at operands of about 425 and
+    # the field between them at about -29. The products of the two, near -12,300, load the sum over
+    # the three low Booth digits of the phase engine far more than any textured cell does.
+    case.settle()
+    case.enable(0, margin=0)
+    case.wait_idle()
+    case.geometry(16, 32)
+    case.enable()
+    texture = LineTexture(case.width, case.height, LINE_BACKGROUND, LINE_LEVEL, LINE_COLUMNS,
+                          LINE_ROWS)
+    case.cell(texture)
+    case.cell(texture)
+    for shift in ((4, 4), (-4, -4), (6, -6), (-6, 6), (2, 10), (-10, -2), (12, 0), (0, -12)):
+        case.cell(texture, *shift)
+
+
 CASES = {
     "workload": (101, case_workload),
     "smallest": (102, case_smallest),
@@ -780,6 +828,7 @@ CASES = {
     "axi": (110, case_axi),
     "reset_core": (111, case_reset_core),
     "reset_cfg": (112, case_reset_cfg),
+    "full_scale": (113, case_full_scale),
 }
 
 

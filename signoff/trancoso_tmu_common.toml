@@ -25,6 +25,26 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
+# The bench takes twelve runs at most, so the case at the top of the arithmetic ranges runs as a bench of
+# its own (the same testbench), which coverage and mutants run as well.
+[[extra_bench]]
+top = "tmu_tb"
+files = ["tb/tmu_tb_pkg.sv", "tb/tmu_tb.sv"]
+plusargs = ["+test=full_scale"]
+
+# Faults that only full_scale shows. A failing extra bench stops coverage with an error rather than a
+# failed item, so each fault is judged by the case's own run.
+
+[[fault]]
+patch = "tests/faults/sum_bits.patch"
+command = "make full-scale"
+says = "full-scale: FAIL"
+
+[[fault]]
+patch = "tests/faults/booth_low_digit.patch"
+command = "make full-scale"
+says = "full-scale: FAIL"
+
 # scan is stitched in the layout
 
 [[inserted]]

@@ -322,7 +322,7 @@ def test_committed_cases_match_the_generator(tmp_path):
     subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"),
                     "--output", str(tmp_path)], check=True, capture_output=True)
     names = sorted(os.listdir(tmp_path))
-    assert len(names) == 24
+    assert len(names) == 26
     committed = os.path.join(ROOT, "tests", "cases")
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, committed, names, shallow=False)
     assert not mismatch and not errors
