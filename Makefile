@@ -15,6 +15,7 @@ include scripts/power_estimate.mk
 include scripts/power_report.mk
 include scripts/constraints.mk
 include scripts/gate_reset.mk
+include scripts/antenna.mk
 
 .PHONY: all test model-test cases bench full-scale mutants faults early ci signoff signoff-own spoiled power-sources
 
@@ -60,7 +61,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
 # the checks that every landing runs
-ci: model-test sdc-check mutants faults early reset-bounds-synth check-floorplan check-floorplan-spoiled
+ci: model-test sdc-check mutants faults early reset-bounds-synth check-floorplan check-floorplan-spoiled \
+  antenna-check-spoiled
 
 test: ci
 
@@ -72,7 +74,7 @@ test: ci
 graded = $(foreach grade,$(GRADES),$(1)@$(grade))
 
 SIGNOFF_OWN = check-floorplan scan-shift xstate-sim netlist-latency $(call graded,reports) detours views views-check \
-  lef-pins-check $(call graded,power-report) sdc-check reset-bounds gate-reset spoiled
+  lef-pins-check $(call graded,power-report) sdc-check reset-bounds gate-reset antenna-check macro-diodes spoiled
 
 # every target in turn, failing at the end if any failed
 run_each = status=0; \
@@ -85,7 +87,8 @@ run_each = status=0; \
 # Each own check once more on a spoiled input, where it must fail
 SPOILED = check-floorplan-spoiled floorplan-plan-spoiled scan-shift-spoiled xstate-sim-spoiled \
   netlist-latency-spoiled $(call graded,reports-spoiled) detours-spoiled $(call graded,views-check-spoiled) \
-  lef-pins-check-spoiled $(call graded,power-report-spoiled) sdc-check-spoiled reset-bounds-spoiled
+  lef-pins-check-spoiled $(call graded,power-report-spoiled) sdc-check-spoiled reset-bounds-spoiled \
+  antenna-check-spoiled macro-diodes-spoiled
 
 # The two configurations run side by side, on 7 cores each by default.
 SIGNOFF_CORES_120 ?= 7
