@@ -123,7 +123,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # gate a small tree of its own, clusters the gates eight to a leaf and sizes the tree's leaves at
 # sg13g2_buf_4 with repeaters every 200 um, and repairs setup to the margin of release 1.0. The run records in runs/ give the figures behind each setting.
 FLOW_RELEASE ?= 1.2
-ifneq ($(filter 1.1 1.2,$(FLOW_RELEASE)),)
+ifneq ($(filter 1.1 1.2 1.4,$(FLOW_RELEASE)),)
 export PIN_PLACEMENT = fixed
 export CLOCK_GATE_TREE = 1
 # The enable of the pixel accept gate comes from s_pix_tvalid through the 3.3 ns input budget and
@@ -142,7 +142,7 @@ export ECO_MACRO_OUTPUT_CAP = 0.051
 # about 135 ps at typical, from the slow-to-typical slew ratio of the tree's leaves (1.56)
 export ECO_CLOCK_PIN_SLEW = 0.21
 else ifneq ($(FLOW_RELEASE),1.0)
-$(error FLOW_RELEASE is $(FLOW_RELEASE), 1.0, 1.1 or 1.2 wanted)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), 1.0, 1.1, 1.2 or 1.4 wanted)
 endif
 
 # release 1.2
@@ -150,7 +150,7 @@ endif
 # times the block at 7.5 ns from synthesis to the ECO, so that the 120 MHz figures carry 0.833 ns
 # more. Each SRAM clock gets a lead of its own, and the gates' clock pins are moved within the tree
 # so that the registers under them arrive with the free registers.
-ifeq ($(FLOW_RELEASE),1.2)
+ifneq ($(filter 1.2 1.4,$(FLOW_RELEASE)),)
 export SDC_FILE = $(TMU_ROOT)/constraints/flow_133.sdc
 export TMU_FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 7500
@@ -169,4 +169,11 @@ export CLOCK_GATE_TREE_FANOUT = 4
 export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_TOLERANCE = 0.06
 export ECO_CLOCK_BALANCE = 1
+endif
+
+# release 1.4
+# FLOW_RELEASE = 1.4 is the flow of release 1.2 with an antenna diode at every SRAM input and at every
+# gate that an SRAM output drives, placed before global routing (flow/macro_diodes.tcl).
+ifeq ($(FLOW_RELEASE),1.4)
+export MACRO_DIODES = 1
 endif

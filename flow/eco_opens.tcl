@@ -17,7 +17,7 @@ close $list
 
 if {[llength $names]} {
   source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  source $::env(TMU_FLOW)/layer_adjustments.tcl
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]

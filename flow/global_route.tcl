@@ -1,9 +1,14 @@
-# Global route capacity by layer
+# Before global routing
 
-# Metal2 carries most of the pin access and crowds first, so the router keeps more of it in reserve.
-# Placement saw a flat 0.3 instead, because these larger shares would inflate its cells.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source $::env(TMU_FLOW)/layer_adjustments.tcl
 
+# antenna diodes at the SRAMs
+if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) eq "1"} {
+  source $::env(TMU_FLOW)/macro_diodes.tcl
+  insert_macro_diodes
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement
+  global_connect
+}
