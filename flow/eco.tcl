@@ -142,10 +142,6 @@ if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""}
 # keep-out.
 if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne ""} {
   set dbu [$block getDbUnitsPerMicron]
-  set macro_diodes [expr {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) eq "1"}]
-  if {$macro_diodes} {
-    source $::env(TMU_FLOW)/macro_diodes.tcl
-  }
   set buffered 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -168,14 +164,6 @@ if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne
       insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco${round}_macro_output_$buffered -net_name eco${round}_macro_output_net_$buffered
-
-      # the new buffer is now the gate that the SRAM drives
-      if {$macro_diodes} {
-        set buffer [$block findInst eco${round}_macro_output_$buffered]
-        lassign [$buffer getLocation] x y
-        add_diode $block [[ord::get_db] findMaster sg13g2_antennanp] [[$buffer findITerm A] getNet] $x $y \
-          eco${round}_macro_output_diode_$buffered
-      }
     }
   }
   puts "SRAM output pins over $::env(ECO_MACRO_OUTPUT_CAP) pF: $buffered buffered"
@@ -245,6 +233,13 @@ if {[info exists ::env(ECO_INPUT_HOLD_MARGIN)] && $::env(ECO_INPUT_HOLD_MARGIN) 
       -buffer_name eco${round}_input_hold_$delayed -net_name eco${round}_input_hold_net_$delayed
   }
   puts [format "Input hold paths under %.3f ns: %d delay cells" $limit $delayed]
+}
+
+# Diodes where the repair put a buffer between an SRAM pin and its diode, or made a new gate on an
+# SRAM output
+if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) eq "1"} {
+  source $::env(TMU_FLOW)/macro_diodes.tcl
+  insert_macro_diodes
 }
 
 # New and resized cells are legalized, and every other cell stays where it is.

@@ -28,6 +28,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_2.rpt
 
+# diodes where the repair put a buffer between a pin and its diode
+if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) eq "1"} {
+  source $::env(TMU_FLOW)/macro_diodes.tcl
+  global_route -start_incremental
+  insert_macro_diodes
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diodes.rpt
+  global_connect
+}
+
 estimate_parasitics -global_routing
 report_repair_state "after the second repair"
 
