@@ -504,6 +504,24 @@ pin near the mean arrival, which each timing session picks from its own parasiti
 the ECO's pick arrived 60 ps after sign-off's at fast, so an input path that the ECO held at +0.12
 ns signed off at +0.062 ns.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The SRAM views give each input its gate area (0.20 um2 on Metal2 for an address pin) and the area
+of the macro's own wire behind it, but the router's antenna check does not add that wire to the
+net's cumulative ratio, and it counts a driver as protection at every metal once any metal joins
+it. A net that reaches its driver only through Metal4 can therefore leave an SRAM gate on a long
+Metal3 stub that the kit's cumulative limit of 200 does not allow. The SRAM's own wire alone takes up
+to about 40% of that limit.
+
+Release 1.4 (``FLOW_RELEASE=1.4``) places an ``sg13g2_antennanp`` in front of every SRAM input, 2 um
+outside the pin halo, and one beside every gate that an SRAM output drives, before global routing
+(``flow/macro_diodes.tcl``). The diodes are on the nets whatever route the router takes, so the
+repair does not have to find each case. Repair can put a buffer between a pin and its diode, so the
+step runs again at the end of the repair after global routing and in each ECO round, and then adds
+a diode only where a net has none within 82 um of an input pin or 25 um of a gate. That is 1,756 diodes at the inputs, the tied BIST pins among them, and 224 at
+the gates, about 11,000 um2.
+
 Checks
 ------
 
@@ -525,6 +543,17 @@ database with the settings of ``flow/config.mk``. It holds the design to the fol
   flop that feeds only its next stage
 
 A check that cannot read its input fails.
+
+``make antenna-check`` runs the kit's antenna deck on the final GDS, in a copy made at run time that
+counts a diode or driver only from the metal that joins it and never relaxes the ratio for one. It
+reads the gates and wires inside the SRAMs, which sign-off's antenna check does not see, and fails
+on any gate whose cumulative metal ratio is over 220, the bar that this stricter count is held
+to against the rule's 200, and on any marker of another antenna rule. ``make macro-diodes`` fails when an
+SRAM input or a gate driven by an SRAM output has no diode on its net. ``make antenna-check-spoiled``
+runs the deck on four generated gates of 0.2 um2 and must see the two unprotected ones fail, one of
+them behind a diode that only Metal2 joins, which the kit's deck passes. ``make
+macro-diodes-spoiled`` runs the diode check on the placed database, before the diodes, where every
+pin must be reported.
 
 Running the flow
 ----------------

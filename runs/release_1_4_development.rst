@@ -1,0 +1,116 @@
+Release 1.4 development runs
+============================
+
+Release 1.4 places an antenna diode at every SRAM input and at every gate that an SRAM output drives
+(flow release 1.4), checks antenna ratios on the GDS with the SRAMs' own gates and wiring, and adds
+the case ``full_scale`` with the two faults that only it shows. The RTL and the testbench are those
+of release 1.3. Slacks are in ns at the slow corner in ``func`` unless marked.
+
+Antennas at the SRAM pins
+-------------------------
+
+An SRAM address input has 0.20 um2 of gate and, by the SRAM's view, 13.3 um2 of the macro's own
+Metal2 behind its pin, a third of the kit's cumulative ratio of 200 before any wire of ours. The
+flow's ``check_antennas`` and sign-off's antenna check do not add that wire, and the kit's antenna
+deck counts a driver as protection at every metal once any metal joins it. A net that reaches its
+driver only through Metal4 therefore passes every check with a long Metal3 stub at the SRAM pin,
+and ``repair_antennas`` only answers what the router's own count sees.
+
+Flow release 1.4 places an ``sg13g2_antennanp`` in front of each SRAM input, 2 um outside the 40 um
+pin halo, and one beside each gate on an SRAM output net, in the hook before global routing
+(``flow/macro_diodes.tcl``). On the placed database the legalizer moved one existing cell and no
+diode further than 19.2 um from its spot, and the half-perimeter wire length grew by 2%. The first
+ECO of the run stopped at once, because the ECO sourced the whole hook for its layer adjustments
+and tried to create the diodes again. The adjustments now live in ``flow/layer_adjustments.tcl``,
+which the ECO scripts source.
+
+The development run
+-------------------
+
+The layout was built with ``make eco FLOW_RELEASE=1.4`` in the checkout on 8 cores. Synthesis to
+the clock tree ran in the same build with the settings of release 1.2, which are equal up to that
+stage, and global routing on started from the tree's database with the 1.4 settings (commits
+2f624c3 for global and detailed routing, 5b04ff9 for the ECO). CI and other runs shared the
+machine, so the times are long: global routing 21 minutes, detailed routing 82 minutes with three
+rounds of antenna repair (39, 24 and 2 diodes), and the ECO 2 h 14 min (from 04:42 to 06:57).
+Global routing had no overflow. The ECO's first round repaired with 486 buffers on 317 nets and
+routed 1,862 nets again, and the step for split nets found and rerouted the one net of release 1.3,
+``u_template_projection/net33048``.
+
+Sign-off without DRC and LVS
+----------------------------
+
+Excerpts of the reports are in ``release_1_4_development/``.
+
+Both configurations were run with ``--only placement,macros,grid,routing,antenna,power,ir,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` on 4 cores each (07:00 to 07:27).
+Each passed all 15 checks. DRC, LVS, the RTL and netlist checks (bench, coverage, mutants, gatesim,
+equivalence), the fault check and the record were not run on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Development run, 120 MHz
+     - Development run, 133 MHz
+   * - setup slow / typical / fast (``func``)
+     - +1.421 / +2.819 / +3.459; +0.588 / +1.986 / +2.626 at 133 MHz
+     - +1.354 / +2.798 / +3.445
+     - +0.521 / +1.965 / +2.612
+   * - hold slow / typical / fast
+     - +0.233 / +0.141 / +0.071
+     - +0.244 / +0.143 / +0.081
+     - the same
+   * - ``shift`` setup slow / typical / fast
+     - +5.853 / +7.336 / +8.163
+     - +5.870 / +7.353 / +8.176
+     - the same
+   * - power at the workload, typical; clock network
+     - 105.8 mW, 25.0 mW; 117.5 mW, 27.8 mW
+     - 105.9 mW, 25.0 mW
+     - 117.6 mW, 27.8 mW
+   * - static IR drop, VDD
+     - 0.102%; 0.114%
+     - 0.096%
+     - 0.106%
+   * - antenna cells, standard-cell area
+     - not counted, 1.631 mm2
+     - 2,056 (1,980 placed at the SRAMs, 76 by repair), 1.641 mm2
+     - the same layout
+
+Own checks
+----------
+
+``make check-floorplan`` passed 13 of 13 and ``make detours`` found 0 detouring nets.
+``make macro-diodes`` failed on the final database: 9 of the 1,756 SRAM inputs and 6 of the 224
+gates driven by SRAM outputs had no diode on their net::
+
+   SRAM inputs: 1756, 9 without a diode on their net, nearest diode at most 77.1 um from the pin
+   gates driven by SRAM outputs: 224, 6 without a diode on their net, nearest diode at most 17.7 um away
+   FAIL macro-diodes: no diode on the net of u_mean_even_int/u_macro/B_ADDR[1]
+   FAIL macro-diodes: no diode on the net of wire38099/A
+
+The repair after global routing put wire buffers on six SRAM output nets and buffers between nine
+address pins and their diodes after the diodes were placed. The flow now places the diodes again
+where a net has none within reach of its pin, at the end of that repair and in each ECO round
+(f0e5c7b). A call on this layout's final database adds 10 at inputs and 6 at gates, and a call on
+the placed database with diodes adds none, but the change has not been run through the flow.
+
+``make antenna-check`` ran the strict count on the final GDS, with the SRAMs' own gates and wiring,
+in 41 minutes on 6 threads (06:57 to 07:38)::
+
+   antenna: 0 gates over the metal ratio of 200, 0 of them within 220, 0 markers of other rules
+   PASS antenna
+
+No gate is over 200, the 15 nets without a diode among them. Sign-off's own antenna check passed at
+both grades as well.
+
+Not run
+-------
+
+DRC, LVS and the whole sign-off runs, ``--record``, ``--release``, the own checks other than those
+above (scan shift, X-state, netlist latency, reports, views and ``views-check``, LEF pins, power
+breakdown, gate reset, ``make spoiled``) and ``antenna-without-diodes`` were not run on this layout.
+Release 1.3's layout was not rebuilt, so the strict count was not run on it here. The layout of
+this run is not a release layout, because it misses the diodes above.

@@ -9,6 +9,8 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 
 ![Routed design of release 1.3, cells coloured by unit](runs/layout.png)
 
+**Release 1.4 is in development** (Release 1.4, below): release 1.3 is the signed-off design.
+
 **Release 1.3, the repair of the bus resets, is signed off at both speed grades** on one layout.
 `make signoff` from a clean checkout of a691632 built the layout (run record Release 1.3 in `runs/`).
 Its first sign-off ran out of memory, so a second `make signoff` in the same checkout, which found
@@ -153,6 +155,30 @@ Read offline on the final layout, the paths out of those registers have at least
 next worst endpoints +0.603 ns (variance read) and +0.630 ns, so the move would lift the 133 MHz
 slack to about +0.6 ns at most (an estimate, not a run; run record Release 1.2).
 
+## Release 1.4: antenna diodes at the SRAMs (in development)
+
+Release 1.4 answers faults that every check of release 1.3 passed. Counted on the GDS with the
+SRAMs' own gates and wiring, and with a driver protecting a gate only from the metal that joins it,
+SRAM inputs can break the kit's cumulative antenna rule of 200, which neither sign-off's antenna
+check nor the flow's `check_antennas` sees. Flow release 1.4 (`FLOW_RELEASE=1.4`, not yet the
+default) places an `sg13g2_antennanp` in front of every SRAM input and beside every gate that an
+SRAM output drives before global routing, and again wherever a later repair separates a pin from
+its diode (Floorplan and clocking, Antenna diodes). `make antenna-check` runs the stricter count on
+the final GDS and `make macro-diodes` checks that every such net carries a diode. The bench's cases
+kept every cell sum below 2^18 and every phase operand within +-184, so a cell-sum register one bit
+short and low Booth digits without the bit below the sign passed every run. The case `full_scale`
+catches both, and sign-off's fault check plants each and requires `make full-scale` to fail
+(Trancoso-TMU verification plan, Runs). The RTL and the testbench are those of release 1.3.
+
+Status: a development layout of the 1.4 flow (commits 2f624c3 and 5b04ff9) passed 15 of sign-off's
+checks at both grades (placement to exceptions, without DRC, LVS and the RTL checks), with setup at
+slow +1.354 ns at 120 MHz and +0.521 ns at 133 MHz, hold at fast +0.081 ns, 105.9 and 117.6 mW. On
+it `make macro-diodes` found 9 SRAM inputs and 6 gates whose nets a later repair had separated from
+their diodes, and the flow now places diodes again after each repair (f0e5c7b), which no run has
+built yet. `make antenna-check` found no gate over the rule of 200 on that layout. Release 1.4 is not signed off, the whole sign-off runs and most own checks were
+not run on a 1.4 layout, and `FLOW_RELEASE` stays 1.2 by default (run record Release 1.4
+development runs, in `runs/`).
+
 ## Release 1.3: bus resets
 
 Release 1.3 mends three faults of release 1.2 at the configuration bus and in the RTL's assertions
@@ -289,7 +315,15 @@ The outline that 56% utilization and aspect 3:2 give from it: core 2,370.24 x 1,
 The installed `signoff` command is the project's sign-off. The flow uses OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator and the IHP SG13G2 kit in `$PDK_ROOT`.
 The model and its checks need Python 3 with pytest. The own netlist checks also use Icarus Verilog
-and KLayout's Python module (`$PYTHON_EXE`).
+and KLayout's Python module (`$PYTHON_EXE`), and the antenna check KLayout with the kit's antenna
+deck.
+
+Sign-off's antenna check, like the flow's `check_antennas`, reads the SRAMs as their LEF views and
+does not see the gates and wiring inside them, and the kit's antenna deck counts a driver that only
+an upper metal joins as protection at every metal. Neither fails on an SRAM input that breaks the
+cumulative rule in the GDS, so nothing is open in sign-off for it, and `make antenna-check` (a
+stricter run-time copy of the kit's deck on the final GDS, in Floorplan and clocking, Checks) stands
+in for that part of the check.
 
 ## Test command
 
@@ -297,22 +331,26 @@ and KLayout's Python module (`$PYTHON_EXE`).
 
 This runs the model checks, `make sdc-check` (each grade's SDC and `design_133.json` equal what
 `constraints/write_sdc.py` writes from their sources), `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on
-the placed database, the reset-bound check on the synthesized netlist, the floorplan check and its
-run on spoiled settings. `.ci/run` calls it with an empty HOME, as two jobs so that the RTL
+lock,design,bench,coverage,mutants`, then `signoff run --only faults` (the two planted faults that
+only the case `full_scale` shows, Verification, Runs), the flow through detailed placement, `signoff
+run --early` on the placed database, the reset-bound check on the synthesized netlist, the floorplan
+check and its run on spoiled settings, and the antenna check on its generated cases
+(`antenna-check-spoiled`). `.ci/run` calls it with an empty HOME, as two jobs so that the RTL
 checks run while the flow places the block. In one job it took 1,588 s in CI at 7032daa; as two
 jobs it took 20 min 21 s from a fresh clone on this machine at 4 threads a job, beside other runs,
 795 s at the release 1.1 commit 4a89266 (flow of release 1.1) on 7 cores beside the release run,
 and 976 s at the release 1.2 commit 15c4185 (flow of release 1.2), also on 7 cores beside its release
 run, and 21 min 1 s at 953f1e0 (release 1.3's RTL, bench and flow) beside the development run's
 sign-off.
-Other targets: `make bench`, `make cases`, `make synth-report`, `make outline`, `make place`,
+Other targets: `make bench`, `make full-scale` (the case `full_scale` alone), `make cases`, `make synth-report`, `make outline`, `make place`,
 `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make reports` (stage slack,
 cloned registers, port clocks, clock tree, TopMetal2, SRAM pins, worst paths), `make detours-grt`,
 `make detours`, `make spoiled`, `make views`, `make views-check`, `make layout-picture`,
 `make power-sources`, `make power-estimate` (workload power of any stage's database),
 `make power-report` (power by cell class, unit and clock gate), `make lef-pins-check`,
-`make sdc` (writes the grades' SDC and `design_133.json`), `make reset-bounds`, `make doc-reports`
+`make sdc` (writes the grades' SDC and `design_133.json`), `make reset-bounds`, `make antenna-check`,
+`make macro-diodes`, `make antenna-without-diodes` (the antenna check on a copy of the GDS without
+its diodes), `make doc-reports`
 (copies the stage table and the register list into `doc/`). `GRADE=133` selects the 133 MHz grade
 for the sign-off configuration, the reports and the power breakdown, whose outputs then go to
 `build/signoff/trancoso_tmu_133/`, `build/reports_133/`, `build/power-report_133/` and
@@ -337,7 +375,8 @@ The project's own checks follow (`make signoff-own`): the floorplan check, `scan
 `xstate-sim`, `netlist-latency`, `reports` at both grades, `detours`, the hand-off views with
 `views-check`, the LEF pin check against release 1.0, the power breakdown at both grades,
 `sdc-check`, `reset-bounds`, `gate-reset` (the gate-level sweep of `cfg_rst_n` across the bus
-handshake), and last `make spoiled`, which runs each own check on a spoiled input
+handshake), `antenna-check` and `macro-diodes` (antenna ratios on the GDS with the SRAMs' own gates
+and wiring, and a diode on every SRAM net), and last `make spoiled`, which runs each own check on a spoiled input
 where it must fail, those that take the grade at both. `reset-bounds` holds the release bound of
 each reset port (`set_max_delay` from `rst_n` and `cfg_rst_n`) to the shortest period of the clocks
 whose registers the port reaches, in the functional SDC of each grade, so `rst_n` is held to the
