@@ -114,3 +114,44 @@ above (scan shift, X-state, netlist latency, reports, views and ``views-check``,
 breakdown, gate reset, ``make spoiled``) and ``antenna-without-diodes`` were not run on this layout.
 Release 1.3's layout was not rebuilt, so the strict count was not run on it here. The layout of
 this run is not a release layout, because it misses the diodes above.
+
+Release run, not finished
+-------------------------
+
+A release run of the 1.4 flow with the diodes placed again after each repair was started with
+``make signoff`` in a clean clone of e4d81d1 (branch ``release-1.4``: main's 13511e9 with
+``FLOW_RELEASE`` defaulting to 1.4), on 8 cores for the flow and 7 + 7 for the two sign-off runs.
+Synthesis to the clock tree were taken from the development build, whose databases equal the clean
+release 1.3 build's by SHA-256 (``1_synth`` ``0f49d15c``, ``2_floorplan`` ``83187f6f``, ``3_place``
+``57e849b4``, ``4_cts`` ``430b4694``); the stage settings up to the tree are the same in 1.2 and 1.4.
+
+=====================================  ============  ==========
+Step                                   Started, UTC  Took
+=====================================  ============  ==========
+global routing                         08:36         20 min
+detailed routing                       08:57         76 min
+fill, report and GDS of the base       10:14         about 9 min
+ECO, two rounds, split nets, GDS       10:23         about 115 min
+both ``signoff run --record``          12:18         not finished
+=====================================  ============  ==========
+
+Global routing placed the 1,756 + 224 diodes at the SRAMs, the antenna repair added 39, and the
+second placement call after the repair added 10 at SRAM inputs and 6 at gates, the nets that the
+development run's ``macro-diodes`` had listed. Detailed routing repaired antennas with 15 and 1
+diodes. The ECO's first round inserted 479 buffers on 313 nets and 21 hold buffers and placed 1
+more diode at an SRAM input, the second none; the split-net step rerouted
+``u_template_projection/net33048``, as in release 1.3.
+
+On the final database ``make macro-diodes`` passed::
+
+   SRAM inputs: 1756, 0 without a diode on their net, nearest diode at most 79.1 um from the pin
+   gates driven by SRAM outputs: 224, 0 without a diode on their net, nearest diode at most 17.7 um away
+   PASS macro-diodes
+
+By 14:25 both sign-off runs had passed every check but DRC and the fault check, which were still
+running (design, size, structure, bench, crossings, placement, equivalence, coverage, antenna,
+grid, parasitics, electrical, slack, corners, exceptions, clocks, constrained, sdc, power, macros,
+gate-level simulation, routing, rtl, mutants, IR and LVS 13 of 13). The runs were stopped with the
+session before DRC, the fault check and the record ended, so they give no verdict. ``make
+antenna-check`` and the other own checks were not run on this layout, and its figures were not
+read. Release 1.4 is not signed off.
