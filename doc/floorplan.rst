@@ -451,7 +451,7 @@ at placement, in the second repair after global routing and in the ECO. In relea
 added 625 buffers on 538 long wires at placement and 90 more after global routing (run record
 Release 1.0).
 
-Release 1.2 (``FLOW_RELEASE=1.2``, the default) times the block at the 133 MHz grade from synthesis on and
+Release 1.2 (``FLOW_RELEASE=1.2``) times the block at the 133 MHz grade from synthesis on and
 changes the tree in three ways. Release 1.1's spread came from the gates: a gate copy's registers
 arrive after its clock pin by the gate's delay and that of its leaf buffers, 0.21 ns with none and
 0.70 ns with eight at slow, while the gates' clock pins arrive within about 0.1 ns of each other
@@ -514,7 +514,7 @@ it. A net that reaches its driver only through Metal4 can therefore leave an SRA
 Metal3 stub that the kit's cumulative limit of 200 does not allow. The SRAM's own wire alone takes up
 to about 40% of that limit.
 
-Release 1.4 (``FLOW_RELEASE=1.4``) places an ``sg13g2_antennanp`` in front of every SRAM input, 2 um
+Release 1.4 (``FLOW_RELEASE=1.4``, the default) places an ``sg13g2_antennanp`` in front of every SRAM input, 2 um
 outside the pin halo, and one beside every gate that an SRAM output drives, before global routing
 (``flow/macro_diodes.tcl``). The diodes are on the nets whatever route the router takes, so the
 repair does not have to find each case. Repair can put a buffer between a pin and its diode, so the

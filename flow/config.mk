@@ -122,7 +122,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # 1.0 as it was released. Release 1.1 reads the pins of release 1.0 back as fixed, gives each split
 # gate a small tree of its own, clusters the gates eight to a leaf and sizes the tree's leaves at
 # sg13g2_buf_4 with repeaters every 200 um, and repairs setup to the margin of release 1.0. The run records in runs/ give the figures behind each setting.
-FLOW_RELEASE ?= 1.2
+FLOW_RELEASE ?= 1.4
 ifneq ($(filter 1.1 1.2 1.4,$(FLOW_RELEASE)),)
 export PIN_PLACEMENT = fixed
 export CLOCK_GATE_TREE = 1
@@ -146,7 +146,7 @@ $(error FLOW_RELEASE is $(FLOW_RELEASE), 1.0, 1.1, 1.2 or 1.4 wanted)
 endif
 
 # release 1.2
-# The 133 MHz grade on the same silicon. FLOW_RELEASE = 1.2, the default, keeps the clock plan of release 1.1 and
+# The 133 MHz grade on the same silicon. FLOW_RELEASE = 1.2 keeps the clock plan of release 1.1 and
 # times the block at 7.5 ns from synthesis to the ECO, so that the 120 MHz figures carry 0.833 ns
 # more. Each SRAM clock gets a lead of its own, and the gates' clock pins are moved within the tree
 # so that the registers under them arrive with the free registers.
@@ -172,8 +172,9 @@ export ECO_CLOCK_BALANCE = 1
 endif
 
 # release 1.4
-# FLOW_RELEASE = 1.4 is the flow of release 1.2 with an antenna diode at every SRAM input and at every
-# gate that an SRAM output drives, placed before global routing (flow/macro_diodes.tcl).
+# FLOW_RELEASE = 1.4, the default, is the flow of release 1.2 with an antenna diode at every SRAM input
+# and at every gate that an SRAM output drives, placed before global routing and again after each
+# repair (flow/macro_diodes.tcl).
 ifeq ($(FLOW_RELEASE),1.4)
 export MACRO_DIODES = 1
 endif

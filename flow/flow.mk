@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
-FLOW_RELEASE ?= 1.2
+FLOW_RELEASE ?= 1.4
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/trancoso_tmu/$(FLOW_VARIANT)

@@ -118,7 +118,7 @@ identical (`make lef-pins-check`). What changed:
 - the sign-off configurations `signoff/trancoso_tmu.toml` and `signoff/trancoso_tmu_133.toml`, with
   the tables that both grades share in `signoff/trancoso_tmu_common.toml`, and the grade as a
   setting (`GRADE=120` or `133`) of every own report and of `views-check`;
-- the flow of release 1.2 (`FLOW_RELEASE=1.2`, the default): timed at 7.5 ns from synthesis to the
+- the flow of release 1.2 (`FLOW_RELEASE=1.2`): timed at 7.5 ns from synthesis to the
   ECO with 0.3 ns of setup margin, an SRAM clock lead by macro (0.85 ns for the variance, 0.7 ns for
   the cell buffers, 0.4 ns for the mean banks), gate copies of at most four leaf buffers, the gates
   balanced against the free registers after the tree and again in the ECO on extracted parasitics,
@@ -160,7 +160,7 @@ slack to about +0.6 ns at most (an estimate, not a run; run record Release 1.2).
 Release 1.4 answers faults that every check of release 1.3 passed. Counted on the GDS with the
 SRAMs' own gates and wiring, and with a driver protecting a gate only from the metal that joins it,
 SRAM inputs can break the kit's cumulative antenna rule of 200, which neither sign-off's antenna
-check nor the flow's `check_antennas` sees. Flow release 1.4 (`FLOW_RELEASE=1.4`, not yet the
+check nor the flow's `check_antennas` sees. Flow release 1.4 (`FLOW_RELEASE=1.4`, the
 default) places an `sg13g2_antennanp` in front of every SRAM input and beside every gate that an
 SRAM output drives before global routing, and again wherever a later repair separates a pin from
 its diode (Floorplan and clocking, Antenna diodes). `make antenna-check` runs the stricter count on
@@ -170,17 +170,10 @@ short and low Booth digits without the bit below the sign passed every run. The 
 catches both, and sign-off's fault check plants each and requires `make full-scale` to fail
 (Trancoso-TMU verification plan, Runs). The RTL and the testbench are those of release 1.3.
 
-Status: a development layout of the 1.4 flow (commits 2f624c3 and 5b04ff9) passed 15 of sign-off's
-checks at both grades (placement to exceptions, without DRC, LVS and the RTL checks), with setup at
-slow +1.354 ns at 120 MHz and +0.521 ns at 133 MHz, hold at fast +0.081 ns, 105.9 and 117.6 mW. On
-it `make macro-diodes` found 9 SRAM inputs and 6 gates whose nets a later repair had separated from
-their diodes, and the flow now places diodes again after each repair (f0e5c7b), which no run has
-built yet. `make antenna-check` found no gate over the rule of 200 on that layout. Release 1.4 is not signed off, the whole sign-off runs and most own checks were
-not run on a 1.4 layout, and `FLOW_RELEASE` stays 1.2 by default. A release run of the 1.4 flow
-built its layout, on which `make macro-diodes` passes (every SRAM input and every gate that an SRAM
-output drives has a diode on its net), and both sign-off runs passed every check but DRC and the
-fault check before they were stopped unfinished (run record Release 1.4 development runs, in
-`runs/`).
+Status: `FLOW_RELEASE` defaults to 1.4, so `make signoff` builds the diode flow. No layout of it
+has been signed off yet: release 1.3 (a691632) is the last signed-off layout, and it has the antenna
+fault that this release mends (Targets and results, antennas). The runs of the 1.4 flow so far are
+in the run record Release 1.4 development runs, in `runs/`.
 
 ## Release 1.3: bus resets
 
@@ -391,11 +384,11 @@ about 64, 40, 125 and 40 minutes). The two sign-off runs hold about 33 GB togeth
 (about 8 GB for each `signoff` process and 3 to 4 GB for each DRC deck), so on a 48 GB machine nothing
 large may run beside them: in release 1.3's release run two more `signoff run` processes beside
 them made the kernel end both. It runs outside CI. Only SIGNOFF PASS from the command at both grades,
-with every own check passing, signs the block off. `FLOW_RELEASE=1.0` or `1.1` on the command line
+with every own check passing, signs the block off. `FLOW_RELEASE=1.0`, `1.1` or `1.2` on the command line
 builds and signs off this checkout's RTL with that release's flow settings; a build folder made for
 one flow release starts again from synthesis for another. The released designs themselves are built
-from their commits: release 1.2 from 15c4185, release 1.1 from 4a89266 and release 1.0 from 88469c5,
-since release 1.3 changed the RTL.
+from their commits: release 1.3 from a691632, release 1.2 from 15c4185, release 1.1 from 4a89266 and release 1.0 from 88469c5;
+the RTL of releases 1.0 to 1.2 was older.
 
 ## Hand-off views
 
