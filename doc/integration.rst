@@ -377,7 +377,11 @@ pin and on a model with 50 ps of setup added. Not compared are the netlist again
 is in sign-off), the SPEF values, the slack at ports other than those probed and the insertion delays.
 
 The hand-off comes from the final layout of release 1.3, which signed off at both grades (run record
-Release 1.3): the views of a clean checkout of a691632 after ``make signoff``. The views of earlier
+Release 1.3): the views of a clean checkout of a691632 after ``make signoff``. Counted with the
+SRAMs' own gates and wiring (``make antenna-check``), which sign-off's antenna check does not do, that
+layout has one SRAM input over the kit's cumulative antenna rule of 200: 262.9 on Metal3 at
+``u_mean_odd_frac/u_macro/A_ADDR[5]``. Release 1.4, which places a diode at every SRAM pin, is not
+signed off, and ``make signoff`` in a checkout of it builds its layout, not release 1.3's. The views of earlier
 releases come from their own commits, because release 1.3 changed the RTL: release 1.2's from
 15c4185 (run record Release 1.2), release 1.1's from 4a89266 (run record Release 1.1) and release
 1.0's from 88469c5 (run record Release 1.0 rerun). The four LEFs have the same pins and outline.

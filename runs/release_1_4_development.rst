@@ -115,8 +115,8 @@ breakdown, gate reset, ``make spoiled``) and ``antenna-without-diodes`` were not
 Release 1.3's layout was not rebuilt, so the strict count was not run on it here. The layout of
 this run is not a release layout, because it misses the diodes above.
 
-Release run, not finished
--------------------------
+Release run of e4d81d1, not finished
+-------------------------------------
 
 A release run of the 1.4 flow with the diodes placed again after each repair was started with
 ``make signoff`` in a clean clone of e4d81d1 (branch ``release-1.4``: main's 13511e9 with
@@ -155,3 +155,69 @@ gate-level simulation, routing, rtl, mutants, IR and LVS 13 of 13). The runs wer
 session before DRC, the fault check and the record ended, so they give no verdict. ``make
 antenna-check`` and the other own checks were not run on this layout, and its figures were not
 read. Release 1.4 is not signed off.
+
+Release run of 006e81d, not finished
+------------------------------------
+
+The layout of e4d81d1 was not kept, so the release run started again with ``make signoff`` in a
+clean clone of 006e81d, the commit on main that makes ``FLOW_RELEASE=1.4`` the default, from an
+empty build folder, at the default settings (``NUM_CORES=8``, 7 + 7 cores for the two sign-off
+runs). Release 1.3's layout was rebuilt beside it with ``make eco`` in a clean clone of a691632, at
+``nice 19``, for the strict antenna count.
+
+=====================================  ============  ==========
+Step                                   Started, UTC  Took
+=====================================  ============  ==========
+synthesis to the clock tree            22:31         32 min
+global routing                         23:03         19 min
+detailed routing                       23:22         73 min
+fill, report and GDS of the base       00:35         8 min
+ECO, two rounds, split nets, GDS       00:43         2 h 5 min
+both ``signoff run --record``          02:48         not finished
+=====================================  ============  ==========
+
+The databases equal release 1.3's by SHA-256 up to the clock tree (``1_synth`` ``0f49d15c``,
+``2_floorplan`` ``83187f6f``, ``3_place`` ``57e849b4``, ``4_cts`` ``430b4694``). From global
+routing on, the diode steps counted what the run of e4d81d1 counted: 1,756 diodes at SRAM inputs
+and 224 at gates before global routing, 10 and 6 more after its repair, 15 and 1 in detailed
+routing's antenna repair, and in the ECO 479 buffers on 313 nets, 21 hold buffers and 1 diode at an
+SRAM input in the first round and none in the second. The split-net step rerouted
+``u_template_projection/net33048`` and left none split. SHA-256: ``5_1_grt`` ``9d85cd2a``,
+``5_route`` ``61e71d58``, ``5_4_eco1`` ``b360ad74``, ``5_4_eco2`` ``3539ebfb``, ``6_final``
+``25dabce2``, GDS ``e8c5ddaf``. The run of e4d81d1 recorded no checksums past the clock tree, so
+the two layouts are compared only by these counts.
+
+The strict count on the final GDS (``make antenna-check``, 4 threads beside the sign-off runs,
+02:50 to 03:52) and the diode check on the final database::
+
+   antenna: 0 gates over the metal ratio of 200, 0 of them within 220, 0 markers of other rules
+   PASS antenna
+   SRAM inputs: 1756, 0 without a diode on their net, nearest diode at most 79.1 um from the pin
+   gates driven by SRAM outputs: 224, 0 without a diode on their net, nearest diode at most 17.7 um away
+   PASS macro-diodes
+
+The rebuilt release 1.3 layout equals release 1.3's release run at ``5_route`` (``d81026f6``),
+``5_4_eco1`` (``d85d6d06``) and ``6_final`` (``e15a2459``), so it is that layout.
+On its final GDS the strict count fails (``make antenna-check``, 6 threads, 03:44 to 04:26)::
+
+   FAIL antenna: gate at (2171.825, 1499.090) 262.9, over 200 from Metal3 on and over 220
+   FAIL antenna: gate at (2171.825, 1500.903) 262.9, over 200 from Metal3 on and over 220
+   antenna: 2 gates over the metal ratio of 200, 0 of them within 220, 0 markers of other rules
+
+Both gates lie inside ``u_mean_odd_frac/u_macro``, 2.3 um beside and 48 um above its ``A_ADDR[5]``
+pin at (2174.1, 1451.5), whose net is ``net39077``; the markers name no net, so the pin is the one
+nearest to them. The fault is release 1.3's, and the check that finds it fails on it.
+
+Sign-off at the stop. The clone was not beside the locked files, so lock had nothing to compare
+(N/A in both runs); a release run must sit beside them. By 04:34 the 133 MHz run had
+passed 26 checks (every check but DRC and the fault check, LVS 13 of 13 among them) and the 120 MHz
+run 21 (routing, rtl, IR, mutants and LVS were still running there). The runs were stopped with the session, so they give no verdict and wrote no
+record, and the slack figures of their reports were not read. Of the own checks, ``antenna-check``, ``macro-diodes``,
+``check-floorplan`` (13 of 13), ``scan-shift`` (8 chains, longest 1,641 flops, 3,538 cycles),
+``xstate-sim`` (874 edges), ``netlist-latency`` (512, 112, 15 cycles), ``detours`` (0),
+``sdc-check``, ``reset-bounds``, ``views``, ``views-check`` at 120 MHz and ``lef-pins-check`` (273
+pins, 460 shapes as in release 1.0) passed. ``lef-pins-check`` failed once when it ran before
+``views`` had written the LEF, and passed after. ``views-check`` at 133 MHz, ``gate-reset``,
+``reports``, ``power-report`` and ``make spoiled`` did not finish or were not run. Release 1.4 is not
+signed off.
+

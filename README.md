@@ -9,7 +9,10 @@ at 120 MHz with eight SRAMs, and the chip places four copies.
 
 ![Routed design of release 1.3, cells coloured by unit](runs/layout.png)
 
-**Release 1.4 is in development** (Release 1.4, below): release 1.3 is the signed-off design.
+**Release 1.4 is in development** (Release 1.4, below): release 1.3 is the signed-off design, and its
+layout (a691632) has one SRAM input over the kit's cumulative antenna rule when the SRAMs' own gates
+and wiring are counted: 262.9 on Metal3 at `u_mean_odd_frac/u_macro/A_ADDR[5]` (Targets and results,
+antennas), which no check of sign-off sees.
 
 **Release 1.3, the repair of the bus resets, is signed off at both speed grades** on one layout.
 `make signoff` from a clean checkout of a691632 built the layout (run record Release 1.3 in `runs/`).
@@ -170,10 +173,13 @@ short and low Booth digits without the bit below the sign passed every run. The 
 catches both, and sign-off's fault check plants each and requires `make full-scale` to fail
 (Trancoso-TMU verification plan, Runs). The RTL and the testbench are those of release 1.3.
 
-Status: `FLOW_RELEASE` defaults to 1.4, so `make signoff` builds the diode flow. No layout of it
-has been signed off yet: release 1.3 (a691632) is the last signed-off layout, and it has the antenna
-fault that this release mends (Targets and results, antennas). The runs of the 1.4 flow so far are
-in the run record Release 1.4 development runs, in `runs/`.
+Status: `FLOW_RELEASE` defaults to 1.4, so `make signoff` builds the diode flow. A clean checkout of
+006e81d built its layout to the final GDS, on which `make antenna-check` finds no gate over 200 and
+`make macro-diodes` a diode on the net of every SRAM input and of every gate that an SRAM output
+drives. Its two sign-off runs were stopped before their verdicts, so release 1.4 is not signed off
+and release 1.3 (a691632) is the last signed-off layout, with the fault above (run record Release
+1.4 development runs, in `runs/`). No ECO script or metal patch outside the flow fell out of use
+with 1.4: the split-net step still reroutes one net.
 
 ## Release 1.3: bus resets
 
@@ -270,7 +276,7 @@ RC, fast corner with minimum RC, 5% OCV.
 | static IR drop | 2% per rail | 0.146% VDD, 0.124% VSS at 133.4 mW | 0.103% VDD, 0.090% VSS at 103.9 mW | 0.098% VDD, 0.090% VSS at 106.2 mW | 0.108% VDD, 0.099% VSS at 118.0 mW | 0.102% VDD, 0.092% VSS at 105.8 mW | 0.114% VDD, 0.102% VSS at 117.5 mW | met |
 | DRC | kit deck, no waiver | pass, 862 rules with the extra rules (SRAMs as black boxes, density not checked) | pass, 862 rules with the extra rules (the same limits) | pass, 862 rules with the extra rules (the same limits) | the same | pass, 862 rules with the extra rules (the same limits) | the same | met |
 | LVS | clean | pass, 13 of 13 items (SRAMs as black boxes) | pass, 13 of 13 items | pass, 13 of 13 items | the same | pass, 13 of 13 items | the same | met |
-| antennas | clean | 0 nets | 0 nets | 0 nets | the same | 0 nets | the same | met |
+| antennas | the kit's cumulative rule, at most 200, no waiver (up to 220 may stand, listed by net) | sign-off's check, SRAMs as abstracts: 0 nets; strict count not run | the same | the same | the same | sign-off's check, SRAMs as abstracts: 0 nets; strict count with the SRAMs' own gates and wiring (`make antenna-check`): 2 gates over 200 inside `u_mean_odd_frac/u_macro`, 262.9 on Metal3, at its `A_ADDR[5]` input (net `net39077`) | the same layout | not met in release 1.3; the release 1.4 layout (not signed off): 0 gates over 200 by the strict count |
 | scan | every flop on 8 chains | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | 8 chains of 1,637 to 1,644 flops, shift passes (3,544 cycles) | the same | 8 chains of 1,640 or 1,641 flops, shift passes (3,538 cycles) | the same | met |
 | hand-off views | built and consistent | `views-check` 29 of 29 items, 56 of 56 slacks within 0.7 ps (limit 5 ps) | `views-check` 29 of 29 items, 56 of 56 slacks within 1.1 ps | `views-check` 30 of 30 items, 88 of 88 slacks within 0.8 ps, at both grades | the same | `views-check` 30 of 30 items, 88 of 88 slacks within 0.7 ps, at both grades | the same | met |
 
